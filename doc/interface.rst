@@ -142,7 +142,8 @@ Partition ports
 
 Every partition input and output is registered at the partition edge, except
 the lane inputs, which go straight to the capture flip-flops, and the clock,
-reset, scan and test pins.
+reset, scan and test pins. ``core_mem_off`` is not registered either, because a
+pin flip-flop would cost its one-cycle lead over ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1

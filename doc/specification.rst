@@ -27,15 +27,32 @@ Sizes
      - cells (plan)
      - SRAMs
    * - ``xpic_beam``, each of four
-     - 24,000 at ``TAPS`` = 4
+     - 24,000
      - tap store 256x64, pilot windows 2 x 256x32
    * - ``xpic_top``, own logic
      - 20,000
      - weight store 256x64, dwell schedule 256x32
 
 ``TAPS`` (N in the formulas below) is the number of taps per FIR element. Its
-range is 2 to 5. It is set from the cell count of the first synthesis, and the
-value used is recorded in runs/. All SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+range is 2 to 5, and the design is built with ``TAPS`` = 3. The value was set
+from the cell count of the first synthesis of the partition, as the one that
+lands nearest 24,000 cells (run record runs/first_synthesis.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - partition cells
+     - without buffers
+   * - 2
+     - 19,552
+     - 18,631
+   * - 3
+     - 25,419
+     - 24,197
+   * - 4
+     - 31,417
+     - 29,790 All SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist``
 or ``RM_IHPSG13_1P_256x32_c2_bm_bist``, instantiated through the wrappers
 ``xpic_sram_256x64`` and ``xpic_sram_256x32``.
 
