@@ -1,0 +1,155 @@
+LEVELS := xpic_beam xpic_top
+PARTITION := xpic_beam
+TOP := xpic_top
+
+include tools/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.NOTINTERMEDIATE:
+.PHONY: all synth place beam-place top-place beam-synth top-synth abstract pictures cts route final gds clean-% FORCE
+
+all: place
+
+# SOURCES
+RTL_xpic_beam := $(sort $(wildcard rtl/common/*.sv rtl/beam/*.sv))
+RTL_xpic_top := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+
+# The functional constraints, or a stand-in until they are committed
+sdc = $(firstword $(wildcard constraints/$(1)_func.sdc) build/sdc/$(1)_func.sdc)
+
+# PARTITION VIEWS
+# The top sees the partition by its abstract, taken from ABSTRACT_STAGE.
+ABSTRACT_STAGE := 4_place
+VIEWS := build/$(PARTITION)/abstract
+VIEW_LEF := $(VIEWS)/$(PARTITION).lef
+VIEW_LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/$(PARTITION)_$(corner).lib)
+
+MACRO_LEFS_xpic_beam := $(SRAM_LEFS)
+MACRO_LEFS_xpic_top := $(SRAM_LEFS) $(VIEW_LEF)
+MACRO_LIB_xpic_beam :=
+MACRO_LIB_xpic_top := $(VIEWS)/$(PARTITION)_slow.lib
+BLACKBOXES_xpic_beam :=
+BLACKBOXES_xpic_top :=
+
+# Slow corner libraries of a level
+libs = $(CELL_LIB_slow) $(SRAM_LIBS_slow) $(MACRO_LIB_$(1))
+
+# Environment of every layout stage
+stage_env = DESIGN=$* CFG=flow/$*.cfg.tcl SDC=$(call sdc,$*) \
+  MACRO_LEFS="$(MACRO_LEFS_$*)" LIBS="$(call libs,$*)"
+
+# CONTENT STAMPS
+# Every recipe touches its outputs at the end, because a tool that restores a
+# result from its cache can leave it with an earlier date than the stamp.
+# A stage reruns when the digest of its inputs and its command changes, not their
+# dates. The stamp is checked on every call and rewritten only on a change.
+define stamp
+@mkdir -p $(@D)
+@sum=$$( { echo '$(strip $(2))'; sha256sum $(1); } | sha256sum | cut -c1-64 ); \
+  if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $@; echo "inputs of $(basename $@) changed"; fi
+endef
+
+# 1 SYNTHESIS
+build/%/1_synth.stamp: tools/synth.tcl $$(RTL_$$*) $$(call sdc,$$*) $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_TOOL) $(call libs,$*) $(THREADS))
+
+build/%/1_synth.v: build/%/1_synth.stamp
+	@echo "synthesis of $*"
+	@DESIGN=$* NETLIST=$@ SDC=$(call sdc,$*) RTL="$(RTL_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  SYNTH_LIBS="$(call libs,$*)" BLACKBOXES="$(BLACKBOXES_$*)" THREADS=$(THREADS) \
+	  $(SYNTH_TOOL) > $(@D)/1_synth.log 2>&1 || { tail -30 $(@D)/1_synth.log; exit 1; }
+	@touch $@
+	@grep -E '^cells .*without' $(@D)/1_synth.log
+
+# Each layout stage writes its DEF beside its database.
+build/%.def: build/%.odb
+	@test -f $@ || { echo "$@ is missing; remove $< to write it again" >&2; exit 1; }
+
+# 2 FLOORPLAN: outline, macros, pins, scan cells
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl
+
+build/%/2_floorplan.stamp: $(FLOORPLAN_SCRIPTS) flow/$$*.cfg.tcl $$(call sdc,$$*) build/%/1_synth.v $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL))
+
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp
+	@echo "floorplan of $*"
+	@$(stage_env) NETLIST=build/$*/1_synth.v OUT=build/$*/2_floorplan \
+	  $(PNR_TOOL) flow/floorplan.tcl > build/$*/2_floorplan.log 2>&1 || { tail -30 build/$*/2_floorplan.log; exit 1; }
+	@touch build/$*/2_floorplan.odb build/$*/2_floorplan.def
+
+# 3 POWER GRID
+build/%/3_pdn.stamp: flow/pdn.tcl flow/$$*.cfg.tcl build/%/2_floorplan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL))
+
+build/%/3_pdn.odb: build/%/3_pdn.stamp
+	@echo "power grid of $*"
+	@$(stage_env) IN=build/$*/2_floorplan.odb OUT=build/$*/3_pdn \
+	  $(PNR_TOOL) flow/pdn.tcl > build/$*/3_pdn.log 2>&1 || { tail -30 build/$*/3_pdn.log; exit 1; }
+	@touch build/$*/3_pdn.odb build/$*/3_pdn.def
+
+# 4 PLACEMENT
+build/%/4_place.stamp: flow/place.tcl flow/$$*.cfg.tcl $$(call sdc,$$*) build/%/3_pdn.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(call libs,$*))
+
+build/%/4_place.odb: build/%/4_place.stamp
+	@echo "placement of $*"
+	@$(stage_env) IN=build/$*/3_pdn.odb OUT=build/$*/4_place \
+	  $(PNR_TOOL) flow/place.tcl > build/$*/4_place.log 2>&1 || { tail -30 build/$*/4_place.log; exit 1; }
+	@touch build/$*/4_place.odb build/$*/4_place.def
+	@grep -E '^(utilization|wns|tns)' build/$*/4_place.log || true
+
+# PICTURES
+build/%/4_place.png.stamp: flow/picture.tcl build/%/4_place.def FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(IMAGE_TOOL))
+
+build/%/4_place.png: build/%/4_place.png.stamp
+	@DEF=build/$*/4_place.def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(IMAGE_TOOL) flow/picture.tcl > build/$*/4_place.png.log 2>&1 || { tail -20 build/$*/4_place.png.log; exit 1; }
+	@touch $@
+	@echo "picture $@"
+
+# ABSTRACT
+# The views are timed without the drivers that the constraints put on the
+# partition's inputs, and each corner is written in a session of its own.
+$(VIEWS)/abstract.sdc: $$(call sdc,$(PARTITION))
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/abstract.stamp: flow/abstract.tcl flow/$(PARTITION).cfg.tcl $(VIEWS)/abstract.sdc build/$(PARTITION)/$(ABSTRACT_STAGE).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(CORNERS))
+
+define abstract_corner
+	@echo "abstract of $(PARTITION), $(1) corner"
+	@DESIGN=$(PARTITION) CFG=flow/$(PARTITION).cfg.tcl SDC=$(VIEWS)/abstract.sdc CORNER=$(1) \
+	  LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" IN=build/$(PARTITION)/$(ABSTRACT_STAGE).odb OUT=$(VIEWS)/$(PARTITION) \
+	  $(PNR_TOOL) flow/abstract.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -30 $(VIEWS)/$(1).log; exit 1; }
+
+endef
+
+$(VIEW_LEF) $(VIEW_LIBS) &: $(VIEWS)/abstract.stamp
+	$(foreach corner,$(CORNERS),$(call abstract_corner,$(corner)))
+	@touch $(VIEW_LEF) $(VIEW_LIBS)
+
+# LEVEL TARGETS
+beam-synth: build/$(PARTITION)/1_synth.v
+top-synth: build/$(TOP)/1_synth.v
+synth: beam-synth top-synth
+
+beam-place: build/$(PARTITION)/4_place.odb build/$(PARTITION)/4_place.png $(VIEW_LEF) $(VIEW_LIBS)
+top-place: build/$(TOP)/4_place.odb build/$(TOP)/4_place.png
+place: beam-place top-place
+
+abstract: $(VIEW_LEF) $(VIEW_LIBS)
+
+# LATER STAGES
+# Clock tree, routing, the final database and GDS follow as 5_cts, 6_route,
+# 7_final and the stream; until then their targets stop with an error.
+cts route final gds:
+	@echo "make $@: the $@ stage is not in the flow yet; the flow ends at placement (make place)" >&2
+	@exit 1
+
+clean-%:
+	rm -rf build/$*

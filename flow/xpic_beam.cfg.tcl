@@ -1,0 +1,91 @@
+# FLOORPLAN
+# The core holds the routed cells and the three SRAMs at 66%. From synthesis,
+# 1.3 times the logic area (scan cells, clock tree, repair) gives 64%; the first
+# placement held 567,000 um2 of cells with scan cells and placement repair, and
+# another 17% for the tree and timing repair gives 67%. Width and height are
+# shared with the top die, which takes four partitions in a row under its north
+# band. The outline is a whole number of sites (0.48 um) and rows (3.78 um), so
+# that copies placed on the top's grid keep their pins on its tracks.
+set die_width 884.64
+set die_height 1504.44
+set core_margin 10.0
+set site CoreSite
+set target_utilization 0.66
+set routed_area_factor 1.3
+
+# Metal1 to Metal5 tracks on the cell grid, not the technology LEF's pitches
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# MACROS
+# Each strip: master, core edge it stands against, end it starts from,
+# orientation, halo toward the logic, keep-out on the pin side.
+# The SRAMs stand upright with their pin edge facing the centre column, so
+# the tap store is turned R270 (pins west) and the pilot windows R90 (pins east).
+set macro_margin 0.0
+set macro_channel 40.0
+set macro_strips {
+  {RM_IHPSG13_1P_256x64_c2_bm_bist east north R270 40.0 10.0}
+  {RM_IHPSG13_1P_256x32_c2_bm_bist west south R90 40.0 10.0}
+}
+
+# PINS
+# Interface pins on the north edge, over the logic column between the SRAM
+# strips; lane pins on the south edge in the middle, under the lane receiver.
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_spacing_tracks 2
+set centre [expr {$die_width / 2.0}]
+set pin_regions [list \
+  {dsk_* scan_in* scan_out* scan_en test_mode} top:150-300 \
+  {beam_in_* beam_out_* core_clk core_rst_n core_mem_off} top:300-580 \
+  {rb_* dw_*} top:580-730 \
+  {fb_*} bottom:[expr {$centre - 30}]-[expr {$centre + 30}] \
+]
+set pin_follow {}
+
+# SCAN
+# Flip-flops become their scan twins of the same drive; chains are stitched after
+# global placement.
+set scan_cells {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# POWER
+# Metal1 rails and TopMetal1 straps, which are also the partition's supply pins.
+# The strap pair repeats at 30 um, so that every upright SRAM's supply-pin band
+# (VDD! lies within 38.8 um of its pin edge) is crossed by both nets. Turned
+# upright, the SRAM's Metal4 supply pins run east to west, so the TopMetal1
+# straps cross them and join them through a via stack.
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set grid_pin_layers {TopMetal1}
+set core_straps {
+  {TopMetal1 2.2 30.0 8.0}
+}
+set core_connects {
+  {Metal1 TopMetal1}
+}
+# Each macro grid: cells, stripes (layer width pitch offset), connects
+set macro_grids {
+  {RM_IHPSG13_.* {} {{Metal4 TopMetal1}}}
+}
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.72
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# REPORTS
+# Masters left out of the utilization, with their strip and channels
+set utilization_excludes {}
+
+# ABSTRACT
+set abstract_corners {slow typ fast}

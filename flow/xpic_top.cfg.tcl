@@ -1,0 +1,93 @@
+# FLOORPLAN
+# A 2:1 die under 7 mm2: four partitions of 884.64 um with 40 um channels and
+# 40 um margins west, east and south give 3739.2 um. The north band above the
+# partitions' channel is 243 um high, which holds the top's routed cells and
+# its two SRAMs at 64%. The core margin snaps to 39.84 um across (sites) and
+# 41.58 um up (rows), and the channel is 84 tracks, so every partition's origin
+# lies on the top's tracks.
+set die_width 3739.2
+set die_height 1869.6
+set core_margin 39.8
+set site CoreSite
+set target_utilization 0.66
+set routed_area_factor 1.3
+
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# MACROS
+# The core edge lies at the 40 um margin, so strips stand right on it.
+# Partitions in a row along the south edge, beam 0 at the west. The weight
+# store lies along the north edge at the east end, over the co-beam stage and
+# DAC output; the dwell schedule lies west of the middle. Both face south.
+set macro_margin 0.0
+set macro_channel 40.32
+set macro_strips {
+  {xpic_beam south west R0 10.0 10.0}
+  {RM_IHPSG13_1P_256x64_c2_bm_bist north east R0 40.0 10.0}
+  {RM_IHPSG13_1P_256x32_c2_bm_bist north centre R0 40.0 10.0}
+}
+
+# PINS
+# Register port and test pins on the north edge between the SRAMs, transmit
+# input on the west edge and DAC output on the east edge, both beside the north
+# band. Lane b's pins sit on the south edge below partition b's lane pins.
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_spacing_tracks 2
+set band_bottom 1600
+set band_top 1820
+set pin_regions [list \
+  {reg_* cfg_clk cfg_rst_n core_clk core_rst_n scan_en test_mode scan_in* scan_out*} top:1870-2895 \
+  {tx_*} left:$band_bottom-$band_top \
+  {dac_*} right:$band_bottom-$band_top \
+]
+set pin_follow {
+  {fb_*} bottom
+}
+
+# SCAN
+set scan_cells {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# POWER
+# Metal1 rails, TopMetal1 straps and TopMetal2 straps, the top's supply pins.
+# The partitions' TopMetal1 pins are joined from the TopMetal2 straps. The
+# SRAMs' Metal4 supply pins run north to south, so Metal5 stripes cross them
+# and meet the TopMetal1 straps; the pair repeats at 20 um so that VDD! (within
+# 38.8 um of the pin edge) is crossed twice.
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set grid_pin_layers {TopMetal2}
+set core_straps {
+  {TopMetal1 2.2 60.0 20.0}
+  {TopMetal2 4.0 60.0 20.0}
+}
+set core_connects {
+  {Metal1 TopMetal1}
+  {TopMetal1 TopMetal2}
+}
+set macro_grids {
+  {RM_IHPSG13_.* {{Metal5 2.0 20.0 5.0}} {{Metal4 Metal5} {Metal5 TopMetal1}}}
+  {xpic_beam {} {{TopMetal1 TopMetal2}}}
+}
+
+# PLACEMENT
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set place_density 0.6
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# REPORTS
+# Masters left out of the utilization, with their strip and channels
+set utilization_excludes {xpic_beam}
+
+# ABSTRACT
+set abstract_corners {slow typ fast}
