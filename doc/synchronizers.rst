@@ -1,0 +1,239 @@
+Synchronizers
+=============
+
+Every crossing between clock domains passes a two-stage synchronizer of the
+wrapper ``xpic_sync``, and scan insertion later turns each of its flip-flops
+into ``sg13g2_sdfrbp_1``. We size the synchronizers with the failure model of
+Myers, *Asynchronous Circuit Design*, section 9.5 "The Synchronization
+Problem" (equations 9.6 to 9.9):
+
+.. math::
+
+   \mathrm{MTBF} = \frac{T \, e^{t_a/\tau}}{T_0 \, \lambda}
+
+where T is the destination clock period, λ the mean rate of change of the
+sampled signal, and t_a the resolution time. The target is 1,000 years for
+every crossing.
+
+Measured constants
+------------------
+
+The constants were measured with ngspice at the slow corner
+(``slow_1p08V_125C``: 1.08 V, 125 C, ``mos_ss`` models) on the kit's cell
+netlists, with 96 ps input slews (20 % to 80 %) and 23.4 fF on Q. Scan enable
+and scan data of ``sg13g2_sdfrbp_1`` are held low.
+
+- The data (or reset release) edge is first stepped across the setup window in
+  50 ps and then 10 ps steps, and the crossing point t_0 is bisected to
+  20 zs (2e-20 s).
+- For every captured point the response time t_r runs from the clock edge to
+  the point where Q reaches 90 % of its swing. The clock stays high after the
+  sampling edge, so the response is that of the master latch.
+- We fit t_r = a − τ ln(t_0 − t_d) over the points that lie at least 60 ps above
+  the nominal clock-to-Q and within 1 ps of t_0.
+- T_0 is the width of the window in which the fitted response exceeds the
+  nominal clock-to-Q, 2 exp((a − t_cq)/τ), taking the late side as the mirror
+  of the early side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - arc
+     - τ (ps)
+     - T_0 (ps)
+     - points
+     - t_0 − t_d (s)
+     - R²
+     - rms residual (ps)
+   * - ``sg13g2_dfrbp_1``
+     - D rising
+     - 116.9
+     - 29.8
+     - 10
+     - 2e-19 to 7e-13
+     - 0.99991
+     - 5.4
+   * - ``sg13g2_dfrbp_1``
+     - D falling
+     - 111.6
+     - 63.3
+     - 9
+     - 1e-17 to 7e-13
+     - 0.99998
+     - 1.7
+   * - ``sg13g2_dfrbp_1``
+     - RESET_B release
+     - 117.7
+     - 27.0
+     - 8
+     - 4e-19 to 2e-14
+     - 0.99998
+     - 1.6
+   * - ``sg13g2_sdfrbp_1``
+     - D rising
+     - 116.7
+     - 30.8
+     - 13
+     - 4e-19 to 5e-13
+     - 0.99994
+     - 4.4
+   * - ``sg13g2_sdfrbp_1``
+     - D falling
+     - 110.0
+     - 70.9
+     - 14
+     - 8e-20 to 5e-13
+     - 0.99992
+     - 4.5
+   * - ``sg13g2_sdfrbp_1``
+     - RESET_B release
+     - 116.7
+     - 31.0
+     - 13
+     - 1e-19 to 8e-13
+     - 0.99993
+     - 4.8
+
+Each cell is given one pair, the largest τ and the largest T_0 over its three
+arcs: 117.7 ps and 63.3 ps for ``sg13g2_dfrbp_1``, 116.7 ps and 70.9 ps for
+``sg13g2_sdfrbp_1``. The reset release arc covers the release synchronizers of
+``cfg_rst_n`` and the lane resets, whose first stage has D tied high and sees
+the asynchronous event on RESET_B.
+
+Resolution time
+---------------
+
+Each stage after the first adds one destination period less the clock-to-Q of
+its own flip-flop and the setup of the next (equation 9.9). The last stage is
+given no resolution time. Both figures come from the slow corner Liberty, as
+the worst entries for clock slews up to 0.17 ns and loads up to 39 fF
+(clock-to-Q) and for slews up to 0.52 ns (setup).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - clock-to-Q (ns)
+     - setup (ns)
+     - t_a per stage, ``core_clk`` (ns)
+     - t_a per stage, ``fb_clk`` and ``cfg_clk`` (ns)
+   * - ``sg13g2_dfrbp_1``
+     - 0.531
+     - 0.407
+     - 5.51
+     - 19.06
+   * - ``sg13g2_sdfrbp_1``
+     - 0.532
+     - 0.516
+     - 5.40
+     - 18.95
+
+Crossings
+---------
+
+λ is an upper bound on the mean rate of change, derived from the design
+rather than from expected traffic. A Gray pointer changes one bit per
+update, so the pointer's rate is that of its bits together. Lane crossings are
+listed once and hold for each of the four lanes. The MTBF and t_a are those of the
+weaker of the two cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - λ (1/s) and bound
+     - stages
+     - t_a (ns)
+     - MTBF (years)
+   * - elastic buffer write pointer (Gray)
+     - ``fb_clk``, ``core_clk``
+     - 50e6, at most one write per ``fb_clk`` cycle
+     - 2
+     - 5.40
+     - 7.2e6
+   * - elastic buffer read pointer (Gray)
+     - ``core_clk``, ``fb_clk``
+     - 155e6, at most one read per ``core_clk`` cycle
+     - 2
+     - 19.06
+     - 1.4e57
+   * - lane reset state
+     - ``fb_clk``, ``core_clk``
+     - 25e6, two changes per lane reset of at least 4 ``fb_clk`` cycles
+     - 2
+     - 5.40
+     - 1.4e7
+   * - core reset state
+     - ``core_clk``, ``fb_clk``
+     - 19.4e6, two changes per core reset of at least 16 ``core_clk`` cycles
+     - 2
+     - 19.06
+     - 1.1e58
+   * - core reset state
+     - ``core_clk``, ``cfg_clk``
+     - 19.4e6, as above
+     - 2
+     - 19.06
+     - 1.1e58
+   * - configuration reset state
+     - ``cfg_clk``, ``core_clk``
+     - 25e6, two changes per reset of at least 4 ``cfg_clk`` cycles
+     - 2
+     - 5.40
+     - 1.4e7
+   * - register request toggle
+     - ``cfg_clk``, ``core_clk``
+     - 25e6, one change per access, and an access waits for the acknowledge
+       to pass two ``cfg_clk`` stages
+     - 2
+     - 5.40
+     - 1.4e7
+   * - register acknowledge toggle
+     - ``core_clk``, ``cfg_clk``
+     - 25e6, one change per request toggle
+     - 2
+     - 19.06
+     - 8.6e57
+   * - ``core_rst_n`` port (both edges)
+     - outside, ``core_clk``
+     - 19.4e6, reset of at least 16 ``core_clk`` cycles
+     - 2
+     - 5.40
+     - 1.8e7
+   * - ``cfg_rst_n`` port release
+     - outside, ``cfg_clk``
+     - 12.5e6, one release per reset of at least 4 ``cfg_clk`` cycles
+     - 2
+     - 19.06
+     - 1.7e58
+   * - ``fb_rst_n`` port release
+     - outside, ``fb_clk``
+     - 12.5e6, one release per reset of at least 4 ``fb_clk`` cycles
+     - 2
+     - 19.06
+     - 1.7e58
+
+Two stages are therefore enough for every crossing. The weakest is the write
+pointer into ``core_clk`` at 7.2e6 years, and all crossings of the chip
+together, with the lane rows counted four times, come to about 1e6 years.
+
+Caveats
+-------
+
+- The fits reach responses of about 2.7 ns, while a ``core_clk`` stage needs
+  5.4 ns, so τ is extrapolated over roughly 27 further time constants.
+- The clock is held high in the decks. In the synchronizer the clock falls
+  3.2 ns after the edge, and an unresolved state then passes to the slave
+  latch, whose τ could not be fitted from Q because Q can sit near a rail
+  while the slave node is still undecided. The write pointer still meets
+  1,000 years if the slave τ stays under about 190 ps.
+- The constants hold for the slow corner only. Device mismatch, supply noise
+  and the real clock slew at each synchronizer are not included.
+
+The constants are regenerated by ``scripts/mtbf/measure.py`` (about three
+minutes, four ngspice jobs at a time) into ``build/mtbf/constants.json``, and
+``python3 scripts/mtbf/table.py build/mtbf/constants.json`` prints the table
+above and exits non-zero if any crossing is under 1,000 years or the constants
+cannot be read.
