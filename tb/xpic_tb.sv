@@ -1,0 +1,1851 @@
+`timescale 1ns/1ps
+
+module xpic_tb;
+
+  import xpic_model_pkg::*;
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int LANE_RESET_CYCLES = 4;
+  localparam int CFG_RESET_CYCLES = 4;
+  localparam int LMS_WINDOW_CYCLES = 1100; // longest correlation and line update assumed after a window
+  localparam int ID_VALUE = 32'h58500001;
+
+  // CLOCKS
+
+  real core_period = 6.45;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic fb_clk_l [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #10.0 cfg_clk = ~cfg_clk;
+  end
+
+  // Lane clocks run at slightly different rates so that their phases drift
+  initial begin #1.3;  forever #10.000 fb_clk_l[0] = ~fb_clk_l[0]; end
+  initial begin #6.1;  forever #10.003 fb_clk_l[1] = ~fb_clk_l[1]; end
+  initial begin #12.9; forever #9.998  fb_clk_l[2] = ~fb_clk_l[2]; end
+  initial begin #17.4; forever #10.001 fb_clk_l[3] = ~fb_clk_l[3]; end
+
+  // DESIGN
+
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic fb_rst_n_l [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic tx_valid = 1'b0;
+  logic tx_ready;
+  logic [191:0] tx_data = '0;
+  logic dac_valid;
+  logic [191:0] dac_data;
+  logic [15:0] fb_data_l [4];
+  logic fb_valid_l [4];
+  logic fb_frame_l [4];
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [28:0] scan_in = '0;
+  logic [28:0] scan_out;
+
+  xpic_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .tx_valid   (tx_valid),
+    .tx_ready   (tx_ready),
+    .tx_data    (tx_data),
+    .dac_valid  (dac_valid),
+    .dac_data   (dac_data),
+    .fb_clk0    (fb_clk_l[0]),
+    .fb_clk1    (fb_clk_l[1]),
+    .fb_clk2    (fb_clk_l[2]),
+    .fb_clk3    (fb_clk_l[3]),
+    .fb_rst_n0  (fb_rst_n_l[0]),
+    .fb_rst_n1  (fb_rst_n_l[1]),
+    .fb_rst_n2  (fb_rst_n_l[2]),
+    .fb_rst_n3  (fb_rst_n_l[3]),
+    .fb_data0   (fb_data_l[0]),
+    .fb_data1   (fb_data_l[1]),
+    .fb_data2   (fb_data_l[2]),
+    .fb_data3   (fb_data_l[3]),
+    .fb_valid0  (fb_valid_l[0]),
+    .fb_valid1  (fb_valid_l[1]),
+    .fb_valid2  (fb_valid_l[2]),
+    .fb_valid3  (fb_valid_l[3]),
+    .fb_frame0  (fb_frame_l[0]),
+    .fb_frame1  (fb_frame_l[1]),
+    .fb_frame2  (fb_frame_l[2]),
+    .fb_frame3  (fb_frame_l[3]),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RESULT BOOKKEEPING
+
+  string test_name = "workload";
+  int errors = 0;
+  longint cycle = 0;
+
+  task automatic fail(string message);
+    errors++;
+    $display("[%0t] FAIL %s", $time, message);
+    if (errors >= 30)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // MODEL STATE
+
+  line_t tap_store [BEAMS][32];
+  line_t weight_store [32];
+  logic [31:0] schedule [256];
+
+  bit ambiguous [BEAMS][32];             // order of a step and a prefetch not yet known
+  line_t ambiguous_line [BEAMS][32];     // line if the prefetch came before the step
+  line_t prestep_line [BEAMS][32];
+  longint step_cycle [BEAMS][32];
+
+  logic [15:0] start_frame_reg = 16'd0;
+  logic [15:0] round_trip_reg = 16'd45410;
+  logic [2:0] ctrl_reg = 3'd0;
+  bit lms_enable_beam [BEAMS];
+  int step_shift [BEAMS];
+  longint target [BEAMS];
+
+  bit running = 1'b0;
+  bit disabling = 1'b0;
+  bit first_transfer = 1'b0;
+  logic [15:0] tfn = 16'd0;
+  int sample_index = 0;
+  int current_entry = 0;
+  int frames_left = 0;
+  bit switch_next = 1'b0;
+  int next_entry = 0;
+  int tx_page = 0;
+  int frames_since_enable = 0;
+  logic [15:0] fpf = 16'd0;
+  int fb_page = 0;
+  bit switch_armed_tx = 1'b0;
+  bit switch_armed_fb = 1'b0;
+  logic [15:0] switch_frame = 16'd0;
+  bit switch_busy = 1'b0;
+  bit refused_seen = 1'b0;
+
+  line_t bank_taps [BEAMS];
+  line_t bank_alt [BEAMS];
+  bit bank_alt_valid [BEAMS];
+  line_t bank_weights;
+  line_t shadow_taps [BEAMS];
+  line_t shadow_alt [BEAMS];
+  bit shadow_alt_valid [BEAMS];
+  line_t shadow_weights;
+  history_t hist_x [BEAMS];
+  history_t hist_y [BEAMS];
+
+  int serial_now = 0;
+  int session_first_serial = 1;
+  logic [15:0] frame_of [int];
+  int dwell_of [int];
+  window_t fb_window [BEAMS][int];
+  bit win_use [int];
+  bit win_aborted [int];
+  bit win_done [int];
+  int header_count [int];
+  int done_count [int];
+  int updates [BEAMS];
+  int skipped [BEAMS];
+  int steps_of_dwell [BEAMS][32];
+  logic [15:0] last_step_frame [BEAMS][32];
+
+  // TRANSMIT SOURCE SETTINGS
+
+  int tx_valid_percent = 100;
+  bit tx_pilot_mode = 1'b0;
+  int pilot_amplitude = 64;
+  bit tx_zero_mode = 1'b0;
+  int tap_range = 700;
+
+  // FEEDBACK SETTINGS
+
+  bit fb_on = 1'b0;
+  int fb_delay = 3;
+  cplx_t leak [BEAMS];
+  int fb_shift = 0;
+  int lane_idle_percent = 12;
+  int lane_skew_limit = 4;
+  real resets_quiet_until = 0.0;
+  bit any_reset_active = 1'b0;
+  int resets_active = 0;
+  int push_offset = 0;
+  int last_used_serial [BEAMS];
+  longint last_complete_cycle = -100000;
+  int orders_decided = 0;
+
+  // FIGURES
+
+  longint last_transfer_cycle = -1;
+  longint max_transfer_gap = 0;
+  longint transfers_total = 0;
+  longint max_latency = 0;
+  bit measure_gap = 1'b0;
+
+  // HELPERS
+
+  function automatic longint rand_range(longint low, longint high);
+    /*verilator no_inline_task*/
+    return low + longint'($urandom_range(0, 32'(high - low)));
+  endfunction
+
+  function automatic cplx_t random_cplx(int range);
+    /*verilator no_inline_task*/
+    return cplx(rand_range(-range, range), rand_range(-range, range));
+  endfunction
+
+  function automatic int other_page(int page);
+    /*verilator no_inline_task*/
+    return 1 - page;
+  endfunction
+
+  function automatic bit page_in_use(int page);
+    return running && (page == tx_page || page == fb_page);
+  endfunction
+
+  task automatic wait_core(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cfg(int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  // REGISTER PORT HOST
+
+  bit reg_lock = 1'b0;
+  bit host_hold_ack = 1'b0;
+
+  task automatic reg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    wait (!reg_lock);
+    reg_lock = 1'b1;
+    @(posedge cfg_clk);
+    if (reg_ack)
+      fail($sformatf("reg_ack high before a request to %h", addr));
+    if (we)
+      post_write(1'b0, addr, wdata);
+    reg_req <= 1'b1;
+    reg_we <= we;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!reg_ack && waited < 3000);
+    if (!reg_ack)
+      fail($sformatf("no reg_ack for address %h", addr));
+    rdata = reg_rdata;
+    if (we)
+      post_write(1'b1, addr, wdata);
+    reg_req <= 1'b0;
+    reg_we <= 1'($urandom);
+    reg_addr <= 16'($urandom);
+    reg_wdata <= $urandom;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (reg_ack && waited < 3000);
+    if (reg_ack)
+      fail($sformatf("reg_ack stuck high after address %h", addr));
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h from %h, expected %h (mask %h)", what, value, addr, expected, mask));
+  endtask
+
+  function automatic logic [15:0] beam_addr(int beam, int offset);
+    /*verilator no_inline_task*/
+    return 16'h8000 + 16'(beam * 16'h1000) + 16'(offset);
+  endfunction
+
+  // Write side effects run in one process, so that the many host call sites stay small
+  typedef struct {
+    bit made;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } write_event_t;
+
+  write_event_t write_events [$];
+  event write_event;
+
+  task automatic post_write(bit made, logic [15:0] addr, logic [31:0] wdata);
+    write_events.push_back('{made, addr, wdata});
+    ->write_event;
+    #0;
+  endtask
+
+  always @(write_event)
+    while (write_events.size() != 0) begin
+      write_event_t item;
+      item = write_events.pop_front();
+      if (item.made)
+        write_made(item.addr, item.data);
+      else
+        write_requested(item.addr, item.data);
+    end
+
+  // Side effects that must exist before the core makes the access
+  task automatic write_requested(logic [15:0] addr, logic [31:0] wdata);
+    if (addr == 16'h0001 && wdata[0] && !ctrl_reg[0])
+      model_enable(int'(wdata[2]));
+    if (addr == 16'h0001 && !wdata[0])
+      disabling = 1'b1;
+  endtask
+
+  task automatic write_made(logic [15:0] addr, logic [31:0] wdata);
+    int word;
+    int beam;
+    int offset;
+    case (addr) inside
+      16'h0001: begin
+        if (!wdata[0] && ctrl_reg[0])
+          running = 1'b0;
+        disabling = 1'b0;
+        ctrl_reg = wdata[2:0];
+      end
+      16'h0002: start_frame_reg = wdata[15:0];
+      16'h0003: round_trip_reg = wdata[15:0];
+      16'h0004: begin
+        if (switch_busy) begin
+          refused_seen = 1'b1;
+        end else begin
+          switch_frame = wdata[15:0];
+          switch_armed_tx = 1'b1;
+          switch_armed_fb = 1'b1;
+          switch_busy = 1'b1;
+        end
+      end
+      [16'h1000:16'h11FF]: begin
+        word = int'(addr - 16'h1000);
+        weight_store[word / 16][32*(word % 16) +: 32] = wdata;
+      end
+      [16'h2000:16'h20FF]: begin
+        word = int'(addr - 16'h2000);
+        if (page_in_use(word / 128))
+          refused_seen = 1'b1;
+        else
+          schedule[word] = wdata;
+      end
+      [16'h8000:16'hBFFF]: begin
+        beam = int'(addr[13:12]);
+        offset = int'(addr[11:0]);
+        if (offset == 0) begin
+          lms_enable_beam[beam] = wdata[0];
+          step_shift[beam] = int'(wdata[7:4]);
+        end else if (offset == 1) begin
+          target[beam] = longint'($signed(wdata[19:0]));
+        end else if (offset >= 12'h800 && offset <= 12'h9FF) begin
+          word = offset - 12'h800;
+          tap_store[beam][word / 16][32*(word % 16) +: 32] = wdata;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Tap line read back, compared with the model
+  task automatic check_tap_line(int beam, int dwell, string what);
+    line_t line;
+    logic [31:0] value;
+    for (int h = 0; h < 16; h++) begin
+      reg_read(beam_addr(beam, 12'h800 + 16*dwell + h), value);
+      line[32*h +: 32] = value;
+    end
+    // With no output since the prefetch, the stored line alone shows the order
+    if (ambiguous[beam][dwell]) begin
+      if (line === ambiguous_line[beam][dwell])
+        tap_store[beam][dwell] = line;
+      ambiguous[beam][dwell] = 1'b0;
+    end
+    if (line !== tap_store[beam][dwell]) begin
+      fail($sformatf("%s: beam %0d dwell %0d tap line differs", what, beam, dwell));
+      for (int e = 0; e < 4; e++)
+        for (int k = 0; k < TAPS; k++)
+          if (tap(line, e, k) !== tap(tap_store[beam][dwell], e, k))
+            $display("    h%0d%0d[%0d] read %0d,%0dj, model %0d,%0dj", e/2+1, e%2+1, k,
+                     re(tap(line, e, k)), im(tap(line, e, k)),
+                     re(tap(tap_store[beam][dwell], e, k)), im(tap(tap_store[beam][dwell], e, k)));
+      $display("    epoch %h pending %0d, model epoch %h pending %0d", epoch(line), pending(line),
+               epoch(tap_store[beam][dwell]), pending(tap_store[beam][dwell]));
+    end
+  endtask
+
+  // A window that the lanes have just completed may still be in the correlator
+  function automatic bit counter_matches(logic [15:0] value, int model_count);
+    if (value == 16'(model_count))
+      return 1'b1;
+    return value == 16'(model_count - 1) && cycle - last_complete_cycle < LMS_WINDOW_CYCLES + 400;
+  endfunction
+
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_addr(b, 3), value);
+      if (!counter_matches(value[15:0], updates[b]))
+        fail($sformatf("%s: beam %0d UPDATES %0d, model %0d", what, b, value[15:0], updates[b]));
+      reg_read(beam_addr(b, 4), value);
+      if (!counter_matches(value[15:0], skipped[b]))
+        fail($sformatf("%s: beam %0d SKIPPED %0d, model %0d", what, b, value[15:0], skipped[b]));
+    end
+  endtask
+
+  // LOADING
+
+  function automatic line_t random_tap_line(int range, bit unity);
+    /*verilator no_inline_task*/
+    line_t line;
+    for (int w = 0; w < 16; w++)
+      line[32*w +: 32] = $urandom;
+    for (int e = 0; e < 4; e++)
+      for (int k = 0; k < TAPS; k++) begin
+        line = set_tap(line, e, k, random_cplx(range));
+        if (unity && (e == 0 || e == 3))
+          line = set_tap(line, e, k, k == 0 ? cplx(1024, 0) : cplx(0, 0));
+        if (unity && (e == 1 || e == 2))
+          line = set_tap(line, e, k, cplx(0, 0));
+      end
+    line[496] = 1'b0;
+    return line;
+  endfunction
+
+  task automatic load_tap_line(int beam, int dwell, line_t line);
+    for (int h = 0; h < 16; h++)
+      reg_write(beam_addr(beam, 12'h800 + 16*dwell + h), line[32*h +: 32]);
+  endtask
+
+  task automatic load_weight_line(int dwell, line_t line);
+    for (int h = 0; h < 16; h++)
+      reg_write(16'h1000 + 16'(16*dwell + h), line[32*h +: 32]);
+  endtask
+
+  function automatic line_t random_weight_line(int range);
+    /*verilator no_inline_task*/
+    line_t line;
+    for (int w = 0; w < 16; w++)
+      line[32*w +: 32] = $urandom;
+    for (int i = 0; i < 16; i++)
+      line[24*i +: 24] = random_cplx(range);
+    return line;
+  endfunction
+
+  function automatic line_t zero_weight_line();
+    /*verilator no_inline_task*/
+    line_t line;
+    for (int w = 0; w < 16; w++)
+      line[32*w +: 32] = $urandom;
+    line[383:0] = '0;
+    return line;
+  endfunction
+
+  task automatic load_schedule(int page, int dwells[$], int lengths[$]);
+    for (int i = 0; i < dwells.size(); i++) begin
+      logic [31:0] entry;
+      entry = make_entry(dwells[i], lengths[i], i == dwells.size() - 1);
+      entry[15:8] = 8'($urandom);
+      entry[6:5] = 2'($urandom);
+      reg_write(16'h2000 + 16'(128*page + i), entry);
+    end
+  endtask
+
+  task automatic beam_setup(bit lms, int shift, longint target_value);
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_write(beam_addr(b, 0), {24'd0, 4'(shift), 3'd0, lms});
+      reg_write(beam_addr(b, 1), 32'(target_value));
+    end
+  endtask
+
+  task automatic enable(int page, bit lms);
+    reg_write(16'h0001, {29'd0, 1'(page), lms, 1'b1});
+  endtask
+
+  task automatic disable_transmit();
+    reg_write(16'h0001, {29'd0, ctrl_reg[2:1], 1'b0});
+  endtask
+
+  // TRANSMIT POINTER MODEL
+
+  task automatic model_enable(int page);
+    running = 1'b1;
+    first_transfer = 1'b1;
+    tfn = start_frame_reg;
+    sample_index = 0;
+    tx_page = page;
+    fb_page = page;
+    current_entry = 128*page;
+    frames_left = entry_frames(schedule[current_entry]);
+    switch_next = 1'b0;
+    frames_since_enable = 0;
+    fpf = start_frame_reg;
+    session_first_serial = serial_now + 1;
+    load_bank_now(entry_dwell(schedule[current_entry]), start_frame_reg);
+    for (int b = 0; b < BEAMS; b++) begin
+      bank_taps[b] = shadow_taps[b];
+      bank_alt[b] = shadow_alt[b];
+      bank_alt_valid[b] = shadow_alt_valid[b];
+      bank_choice[b] = 0;
+    end
+    bank_weights = shadow_weights;
+  endtask
+
+  // A prefetch: the shadow bank gets the stored line, a pending line is released
+  task automatic load_bank_now(int dwell, logic [15:0] switch_at);
+    line_t line;
+    for (int b = 0; b < BEAMS; b++) begin
+      line = tap_store[b][dwell];
+      shadow_taps[b] = line;
+      shadow_alt_valid[b] = 1'b0;
+      if (ambiguous[b][dwell]) begin
+        ambiguous_line[b][dwell] = prefetch_writeback(ambiguous_line[b][dwell], switch_at);
+        tap_store[b][dwell] = prefetch_writeback(line, switch_at);
+        if (ambiguous_line[b][dwell] == tap_store[b][dwell])
+          ambiguous[b][dwell] = 1'b0;
+      end else if (pending(line) && cycle - step_cycle[b][dwell] < LMS_WINDOW_CYCLES) begin
+        // The step may still be on its way: the bank holds either line until the outputs tell
+        shadow_alt[b] = prestep_line[b][dwell];
+        shadow_alt_valid[b] = 1'b1;
+        ambiguous_line[b][dwell] = line;
+        ambiguous[b][dwell] = 1'b1;
+        tap_store[b][dwell] = prefetch_writeback(line, switch_at);
+      end else begin
+        tap_store[b][dwell] = prefetch_writeback(line, switch_at);
+      end
+    end
+    shadow_weights = weight_store[dwell];
+  endtask
+
+  function automatic int entry_after(int entry);
+    if (entry_last(schedule[entry]))
+      return 128 * (entry / 128);
+    return entry + 1;
+  endfunction
+
+  task automatic fpf_move(logic [15:0] to_frame);
+    if (switch_armed_fb && age(to_frame, switch_frame) < age(to_frame, fpf)) begin
+      fb_page = other_page(fb_page);
+      switch_armed_fb = 1'b0;
+      switch_busy = 1'b0;
+    end
+    fpf = to_frame;
+  endtask
+
+  task automatic frame_start();
+    int dwell;
+    if (!first_transfer) begin
+      tfn = tfn + 16'd1;
+      if (frames_since_enable < 65535)
+        frames_since_enable++;
+      if (switch_next) begin
+        for (int b = 0; b < BEAMS; b++) begin
+          bank_taps[b] = shadow_taps[b];
+          bank_alt[b] = shadow_alt[b];
+          bank_alt_valid[b] = shadow_alt_valid[b];
+          bank_choice[b] = 0;
+        end
+        bank_weights = shadow_weights;
+        current_entry = next_entry;
+        tx_page = current_entry / 128;
+        frames_left = entry_frames(schedule[current_entry]);
+        switch_next = 1'b0;
+      end else begin
+        frames_left--;
+      end
+      if (age(tfn, fpf) > round_trip_reg)
+        fpf_move(tfn - round_trip_reg);
+    end
+    first_transfer = 1'b0;
+    serial_now++;
+    frame_of[serial_now] = tfn;
+    dwell_of[serial_now] = int'(entry_dwell(schedule[current_entry]));
+    for (int b = 0; b < BEAMS; b++)
+      fb_window[b][serial_now] = '0;
+    if (switch_armed_tx && tfn + 16'd1 == switch_frame) begin
+      next_entry = 128 * other_page(tx_page);
+      switch_armed_tx = 1'b0;
+      switch_next = 1'b1;
+    end else if (frames_left == 1) begin
+      next_entry = entry_after(current_entry);
+      switch_next = 1'b1;
+    end
+    if (switch_next)
+      load_bank_now(int'(entry_dwell(schedule[next_entry])), tfn + 16'd1);
+    if (fb_on && serial_now - fb_delay >= session_first_serial)
+      schedule_push(serial_now - fb_delay);
+  endtask
+
+  // EXPECTED DAC WORDS
+
+  typedef struct {
+    longint due;
+    int serial;
+    int index;
+    logic [191:0] data;
+    logic [191:0] alt;
+    logic [3:0] alt_mask;
+  } expect_t;
+
+  expect_t expected [$];
+  bit alt_match_main [BEAMS];
+  bit alt_match_alt [BEAMS];
+  int alt_serial [BEAMS];
+  int alt_samples [BEAMS];
+
+  task automatic on_transfer(logic [191:0] word);
+    logic [191:0] u;
+    logic [191:0] u_alt;
+    logic [47:0] pair;
+    expect_t item;
+    if (sample_index == 0)
+      frame_start();
+    u_alt = '0;
+    item.alt_mask = '0;
+    for (int b = 0; b < BEAMS; b++) begin
+      hist_x[b] = shift_history(hist_x[b], word[(2*b)*24 +: 24]);
+      hist_y[b] = shift_history(hist_y[b], word[(2*b+1)*24 +: 24]);
+      pair = fir(bank_taps[b], hist_x[b], hist_y[b]);
+      u[b*48 +: 48] = pair;
+      if (bank_alt_valid[b]) begin
+        u_alt[b*48 +: 48] = fir(bank_alt[b], hist_x[b], hist_y[b]);
+        item.alt_mask[b] = 1'b1;
+      end else begin
+        u_alt[b*48 +: 48] = pair;
+      end
+    end
+    if (item.alt_mask != 0 && bank_weights[383:0] != '0)
+      fail("bench set-up: an undecided step needs zero co-beam weights");
+    item.due = cycle + 16;
+    item.serial = serial_now;
+    item.index = sample_index;
+    item.data = cobeam(u, bank_weights);
+    item.alt = cobeam(u_alt, bank_weights);
+    expected.push_back(item);
+    // The feedback follows the expected output, so a wrong word does not also disturb adaptation
+    for (int b = 0; b < BEAMS; b++)
+      fb_window[b][serial_now][32*sample_index +: 32] =
+        item.alt_mask[b] ? 'x : channel(item.data[b*48 +: 24], item.data[b*48+24 +: 24], leak[b], fb_shift);
+    sample_index = (sample_index + 1) % FRAME_SAMPLES;
+  endtask
+
+  // Outputs that a bank of either order explains; the first samples decide the order
+  int bank_choice [BEAMS];               // 0 undecided, 1 stepped taps, 2 previous taps
+
+  task automatic resolve_alt(expect_t item);
+    logic [47:0] got;
+    int dwell;
+    for (int b = 0; b < BEAMS; b++) begin
+      if (!item.alt_mask[b])
+        continue;
+      got = dac_data[b*48 +: 48];
+      dwell = dwell_of[item.serial];
+      if (alt_serial[b] != item.serial && bank_choice[b] == 0) begin
+        alt_serial[b] = item.serial;
+        alt_match_main[b] = 1'b1;
+        alt_match_alt[b] = 1'b1;
+        alt_samples[b] = 0;
+      end
+      if (bank_choice[b] == 1 && got !== item.data[b*48 +: 48])
+        fail($sformatf("beam %0d frame %h sample %0d: dac %h, model %h (stepped taps)", b,
+                       frame_of[item.serial], item.index, got, item.data[b*48 +: 48]));
+      if (bank_choice[b] == 2 && got !== item.alt[b*48 +: 48])
+        fail($sformatf("beam %0d frame %h sample %0d: dac %h, model %h (previous taps)", b,
+                       frame_of[item.serial], item.index, got, item.alt[b*48 +: 48]));
+      if (bank_choice[b] == 0) begin
+        alt_match_main[b] &= (got === item.data[b*48 +: 48]);
+        alt_match_alt[b] &= (got === item.alt[b*48 +: 48]);
+        alt_samples[b]++;
+        if (!alt_match_main[b] && !alt_match_alt[b]) begin
+          fail($sformatf("beam %0d frame %h sample %0d: output matches neither the stepped nor the previous taps",
+                         b, frame_of[item.serial], item.index));
+          bank_choice[b] = 1;
+          ambiguous[b][dwell] = 1'b0;
+        end else if (alt_samples[b] >= 8 && alt_match_main[b] != alt_match_alt[b]) begin
+          bank_choice[b] = alt_match_alt[b] ? 2 : 1;
+          if (alt_match_alt[b]) begin
+            tap_store[b][dwell] = ambiguous_line[b][dwell];
+            bank_taps[b] = bank_alt[b];
+          end
+          bank_alt_valid[b] = 1'b0;
+          ambiguous[b][dwell] = 1'b0;
+          orders_decided++;
+          $display("[%0t] beam %0d dwell %0d: the prefetch for frame %h came %s the line update", $time, b,
+                   dwell, frame_of[item.serial], alt_match_alt[b] ? "before" : "after");
+        end
+      end
+      if (bank_choice[b] != 0)
+        fb_window[b][item.serial][32*item.index +: 32] = channel(got[23:0], got[47:24], leak[b], fb_shift);
+    end
+  endtask
+
+  // TRANSMIT DRIVE AND MONITOR
+
+  longint core_reset_grace_until = -1;
+  bit core_in_reset = 1'b1;
+  logic [191:0] last_dac = '0;
+  bit last_dac_known = 1'b0;
+  longint last_ready_cycle = -1;
+
+  logic [15:0] pilot_cache_frame = 16'd0;
+  pilot_t pilot_cache = pilot(16'd0);
+
+  function automatic logic [191:0] next_tx_word();
+    logic [191:0] word;
+    logic [15:0] frame;
+    pilot_t signs;
+    if (tx_zero_mode)
+      return '0;
+    if (!tx_pilot_mode) begin
+      for (int i = 0; i < 6; i++)
+        word[32*i +: 32] = $urandom;
+      return word;
+    end
+    frame = (sample_index == 0) ? (first_transfer ? tfn : tfn + 16'd1) : tfn;
+    if (frame != pilot_cache_frame) begin
+      pilot_cache = pilot(frame);
+      pilot_cache_frame = frame;
+    end
+    signs = pilot_cache;
+    for (int b = 0; b < BEAMS; b++)
+      for (int p = 0; p < 2; p++)
+        word[(2*b+p)*24 +: 24] = cplx(signs[4*sample_index + 2*p] ? -pilot_amplitude : pilot_amplitude,
+                                      signs[4*sample_index + 2*p + 1] ? -pilot_amplitude : pilot_amplitude);
+    return word;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (tx_valid && tx_ready) begin
+      transfers_total++;
+      if (measure_gap && last_transfer_cycle >= 0 && cycle - last_transfer_cycle > max_transfer_gap)
+        max_transfer_gap = cycle - last_transfer_cycle;
+      last_transfer_cycle = cycle;
+      if (core_in_reset || !core_rst_n) begin
+        if (cycle > core_reset_grace_until)
+          fail("transfer while the core is in reset");
+      end else if (!running) begin
+        fail("transfer while transmit is not enabled");
+      end else begin
+        on_transfer(tx_data);
+      end
+    end
+    if (tx_ready === 1'b1) begin
+      if (!running && !disabling && !core_in_reset && cycle > core_reset_grace_until)
+        fail("tx_ready while transmit is not enabled");
+      if (last_ready_cycle >= 0 && cycle - last_ready_cycle != 4 && running && !core_in_reset &&
+          cycle - last_ready_cycle < 64)
+        fail($sformatf("tx_ready %0d cycles after the last one", cycle - last_ready_cycle));
+      last_ready_cycle = cycle;
+    end else if (running && !disabling && ctrl_reg[0] && !core_in_reset && last_ready_cycle >= 0 &&
+                 cycle - last_ready_cycle > 4 && cycle - last_ready_cycle < 64) begin
+      fail("tx_ready missed a slot while running");
+      last_ready_cycle = -1;
+    end
+    if (tx_ready !== 1'b1 && tx_ready !== 1'b0 && !core_in_reset)
+      fail("tx_ready unknown");
+    tx_valid <= ($urandom_range(0, 99) < tx_valid_percent);
+    tx_data <= next_tx_word();
+  end
+
+  // Before the pointer runs, the source still offers words
+  bit source_on = 1'b1;
+
+  always @(posedge core_clk) begin
+    expect_t item;
+    if (core_in_reset && cycle > core_reset_grace_until) begin
+      expected.delete();
+      if (dac_valid === 1'b1)
+        fail("dac_valid while the core is in reset");
+    end else if (dac_valid === 1'b1) begin
+      if (expected.size() == 0) begin
+        fail("dac_valid without a transfer");
+      end else begin
+        item = expected.pop_front();
+        if (item.due != cycle)
+          fail($sformatf("dac_valid %0d cycles after its transfer", cycle - item.due + 16));
+        if (cycle - item.due + 16 > max_latency)
+          max_latency = cycle - item.due + 16;
+        if (item.alt_mask != 0) begin
+          resolve_alt(item);
+          for (int b = 0; b < BEAMS; b++)
+            if (!item.alt_mask[b] && dac_data[b*48 +: 48] !== item.data[b*48 +: 48])
+              fail($sformatf("frame %h sample %0d beam %0d: dac %h, model %h", frame_of[item.serial],
+                             item.index, b, dac_data[b*48 +: 48], item.data[b*48 +: 48]));
+        end else if (dac_data !== item.data) begin
+          for (int b = 0; b < BEAMS; b++)
+            for (int p = 0; p < 2; p++)
+              if (dac_data[(2*b+p)*24 +: 24] !== item.data[(2*b+p)*24 +: 24])
+                fail($sformatf("frame %h sample %0d beam %0d pol %0d: dac %0d,%0dj, model %0d,%0dj",
+                               frame_of[item.serial], item.index, b, p,
+                               re(dac_data[(2*b+p)*24 +: 24]), im(dac_data[(2*b+p)*24 +: 24]),
+                               re(item.data[(2*b+p)*24 +: 24]), im(item.data[(2*b+p)*24 +: 24])));
+        end
+      end
+      last_dac = dac_data;
+      last_dac_known = 1'b1;
+    end else begin
+      if (expected.size() != 0 && expected[0].due < cycle && !core_in_reset) begin
+        fail($sformatf("no dac_valid for frame %h sample %0d", frame_of[expected[0].serial],
+                       expected[0].index));
+        void'(expected.pop_front());
+      end
+      if (dac_valid !== 1'b0 && !core_in_reset)
+        fail("dac_valid unknown");
+      if (last_dac_known && dac_data !== last_dac && !core_in_reset)
+        fail("dac_data changed without dac_valid");
+    end
+    if (core_in_reset)
+      last_dac_known = 1'b0;
+  end
+
+  // FEEDBACK LANES
+
+  typedef struct packed {
+    bit header;
+    int serial;
+    int index;
+    logic [31:0] data;
+  } lane_item_t;
+
+  lane_item_t lane_queue [4][$];
+  longint lane_sent [4];
+  int lane_position [4];          // index of the last item each lane sent, -1 for its header
+
+  task automatic schedule_push(int serial);
+    if (push_offset == 0)
+      push_feedback(serial);
+    else
+      fork
+        begin
+          wait_core(push_offset);
+          push_feedback(serial);
+        end
+      join_none
+  endtask
+
+  task automatic push_feedback(int serial);
+    lane_item_t item;
+    if (!frame_of.exists(serial))
+      return;
+    for (int g = 0; g < 4; g++) begin
+      item.header = 1'b1;
+      item.serial = serial;
+      item.index = -1;
+      item.data = {16'($urandom), frame_of[serial]};
+      lane_queue[g].push_back(item);
+      for (int n = 0; n < FRAME_SAMPLES; n++) begin
+        item.header = 1'b0;
+        item.index = n;
+        item.data = fb_window[g][serial][32*n +: 32];
+        lane_queue[g].push_back(item);
+      end
+    end
+  endtask
+
+  function automatic bit lane_may_send(int g);
+    longint slowest;
+    slowest = lane_sent[0];
+    for (int i = 1; i < 4; i++)
+      if (lane_sent[i] < slowest)
+        slowest = lane_sent[i];
+    if (lane_queue[g].size() == 0)
+      return 1'b0;
+    if (lane_sent[g] - slowest >= lane_skew_limit)
+      return 1'b0;
+    return $urandom_range(0, 99) >= lane_idle_percent;
+  endfunction
+
+  task automatic lane_delivered(int g, lane_item_t item);
+    int s;
+    s = item.serial;
+    lane_position[g] = item.index;
+    if (item.header) begin
+      if (!header_count.exists(s))
+        header_count[s] = 0;
+      header_count[s]++;
+      if (resets_active > 0 || any_reset_active || $realtime < resets_quiet_until)
+        win_aborted[s] = 1'b1;
+      if (header_count[s] == 4)
+        on_header(s);
+    end else if (item.index == FRAME_SAMPLES - 1) begin
+      if (!done_count.exists(s))
+        done_count[s] = 0;
+      done_count[s]++;
+      if (done_count[s] == 4)
+        on_window_complete(s);
+    end
+  endtask
+
+  for (genvar g = 0; g < 4; g++) begin : lane
+    initial begin
+      lane_item_t item;
+      bit send;
+      fb_valid_l[g] = 1'b0;
+      fb_frame_l[g] = 1'b0;
+      fb_data_l[g] = '0;
+      forever begin
+        @(posedge fb_clk_l[g]);
+        #(1.0 + $urandom_range(0, 3500) / 1000.0);
+        send = lane_may_send(g);
+        if (send) begin
+          item = lane_queue[g].pop_front();
+          lane_sent[g]++;
+        end
+        fb_valid_l[g] = send;
+        fb_frame_l[g] = send ? item.header : 1'($urandom);
+        fb_data_l[g] = send ? item.data[15:0] : 16'($urandom);
+        if (send)
+          lane_delivered(g, item);
+        @(negedge fb_clk_l[g]);
+        #(1.0 + $urandom_range(0, 3500) / 1000.0);
+        fb_data_l[g] = (send && !item.header) ? item.data[31:16] : 16'($urandom);
+      end
+    end
+  end
+
+  // FEEDBACK POINTER AND LMS MODEL
+
+  task automatic on_header(int s);
+    logic [15:0] frame;
+    frame = frame_of[s];
+    win_use[s] = 1'b0;
+    if (win_aborted.exists(s))
+      return;
+    if (!running || core_in_reset || frames_since_enable < int'(round_trip_reg))
+      return;
+    if (age(tfn, frame) > age(tfn, fpf))
+      return;
+    fpf_move(frame);
+    win_use[s] = 1'b1;
+  endtask
+
+  task automatic on_window_complete(int s);
+    int dwell;
+    bit usable;
+    line_t line;
+    corr_t corr;
+    if (win_aborted.exists(s) || core_in_reset)
+      return;
+    win_done[s] = 1'b1;
+    last_complete_cycle = cycle;
+    dwell = dwell_of[s];
+    for (int b = 0; b < BEAMS; b++) begin
+      line = tap_store[b][dwell];
+      usable = window_usable(win_use.exists(s) && win_use[s], lms_enable_beam[b], line, frame_of[s], tfn);
+      if (ambiguous[b][dwell] &&
+          usable != window_usable(win_use.exists(s) && win_use[s], lms_enable_beam[b],
+                                  ambiguous_line[b][dwell], frame_of[s], tfn))
+        fail($sformatf("bench timing: window %h of beam %0d depends on an undecided step", frame_of[s], b));
+      if (usable) begin
+        if (steps_of_dwell[b][dwell] > 0 && age(frame_of[s], last_step_frame[b][dwell]) < 16'd2)
+          fail($sformatf("model: dwell %0d stepped twice within a round trip", dwell));
+        corr = correlate(fb_window[b][s], frame_of[s]);
+        prestep_line[b][dwell] = line;
+        tap_store[b][dwell] = lms_step(line, corr, target[b], step_shift[b]);
+        if (ambiguous[b][dwell])
+          ambiguous_line[b][dwell] = lms_step(ambiguous_line[b][dwell], corr, target[b], step_shift[b]);
+        step_cycle[b][dwell] = cycle;
+        last_used_serial[b] = s;
+        steps_of_dwell[b][dwell]++;
+        last_step_frame[b][dwell] = tfn;
+        updates[b]++;
+        if ($isunknown(fb_window[b][s]))
+          fail($sformatf("bench timing: window %h of beam %0d was sent from undecided taps", frame_of[s], b));
+      end else begin
+        skipped[b]++;
+      end
+    end
+  endtask
+
+  // Windows that have started and not completed are lost on a reset or lane restart
+  task automatic abort_open_windows();
+    foreach (header_count[s])
+      if (!done_count.exists(s) || done_count[s] < 4)
+        win_aborted[s] = 1'b1;
+  endtask
+
+  // RESETS
+
+  task automatic model_core_reset();
+    running = 1'b0;
+    disabling = 1'b0;
+    ctrl_reg = '0;
+    start_frame_reg = 16'd0;
+    round_trip_reg = 16'd45410;
+    tfn = 16'd0;
+    switch_armed_tx = 1'b0;
+    switch_armed_fb = 1'b0;
+    switch_busy = 1'b0;
+    switch_next = 1'b0;
+    sample_index = 0;
+    for (int b = 0; b < BEAMS; b++) begin
+      hist_x[b] = '0;
+      hist_y[b] = '0;
+      lms_enable_beam[b] = 1'b0;
+      step_shift[b] = 0;
+      target[b] = 0;
+      updates[b] = 0;
+      skipped[b] = 0;
+      bank_alt_valid[b] = 1'b0;
+    end
+    abort_open_windows();
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    any_reset_active = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_grace_until = cycle + 3;
+    model_core_reset();
+    repeat (length) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    any_reset_active = 1'b0;
+    resets_quiet_until = $realtime + 200.0;
+    wait_core(4);
+    core_in_reset = 1'b0;
+    last_ready_cycle = -1;
+  endtask
+
+  task automatic pulse_lane_reset(int g, int length);
+    any_reset_active = 1'b1;
+    @(posedge fb_clk_l[g]);
+    #7.0;
+    fb_rst_n_l[g] = 1'b0;
+    abort_open_windows();
+    repeat (length) @(posedge fb_clk_l[g]);
+    #7.0;
+    fb_rst_n_l[g] = 1'b1;
+    any_reset_active = 1'b0;
+    resets_quiet_until = $realtime + 200.0;
+  endtask
+
+  task automatic pulse_cfg_reset(int length);
+    @(posedge cfg_clk);
+    #3.0;
+    cfg_rst_n = 1'b0;
+    reg_req <= 1'b0;
+    repeat (length) @(posedge cfg_clk);
+    #3.0;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    for (int b = 0; b < BEAMS; b++) begin
+      leak[b] = '0;
+      lane_sent[b] = 0;
+    end
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int g = 0; g < 4; g++)
+      fb_rst_n_l[g] = 1'b0;
+    core_in_reset = 1'b1;
+    model_core_reset();
+    wait_core(40);
+    #1.7 cfg_rst_n = 1'b1;
+    #4.1 fb_rst_n_l[0] = 1'b1;
+    #2.3 fb_rst_n_l[2] = 1'b1;
+    #5.9 core_rst_n = 1'b1;
+    #3.1 fb_rst_n_l[1] = 1'b1;
+    #6.7 fb_rst_n_l[3] = 1'b1;
+    wait_core(10);
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic check_reset_values(string what);
+    reg_expect(16'h0000, 32'hFFFFFFFF, ID_VALUE, {what, " ID"});
+    reg_expect(16'h0001, 32'h00000007, 32'd0, {what, " CTRL"});
+    reg_expect(16'h0002, 32'h0000FFFF, 32'd0, {what, " START_FRAME"});
+    reg_expect(16'h0003, 32'h0000FFFF, 32'd45410, {what, " ROUND_TRIP"});
+    reg_expect(16'h0004, 32'h0001FFFF, 32'd0, {what, " PAGE_SWITCH"});
+    reg_expect(16'h0006, 32'h0000FFFF, 32'd0, {what, " TX_FRAME"});
+    reg_expect(16'h0007, 32'h0000FFFF, 32'd0, {what, " FB_FRAME"});
+    reg_expect(16'h00F0, 32'hFFFFFFFF, 32'd0, {what, " unlisted address"});
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_expect(beam_addr(b, 0), 32'h000000F1, 32'd0, {what, " BEAM_CTRL"});
+      reg_expect(beam_addr(b, 1), 32'h000FFFFF, 32'd0, {what, " TARGET"});
+      reg_expect(beam_addr(b, 3), 32'h0000FFFF, 32'd0, {what, " UPDATES"});
+      reg_expect(beam_addr(b, 4), 32'h0000FFFF, 32'd0, {what, " SKIPPED"});
+    end
+  endtask
+
+  task automatic wait_frames(int count);
+    int target_serial;
+    longint limit;
+    target_serial = serial_now + count;
+    limit = cycle + longint'(count + 2) * 2000;
+    while (serial_now < target_serial && cycle < limit)
+      @(posedge core_clk);
+    if (serial_now < target_serial)
+      fail("transmit stalled");
+  endtask
+
+  task automatic wait_sample(int index);
+    longint limit;
+    limit = cycle + 4000;
+    while (sample_index != index && cycle < limit)
+      @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  // Mid-window on lane 0, so that no header falls near a reset edge
+  task automatic wait_mid_window();
+    longint limit;
+    limit = cycle + 20000;
+    while (!(lane_position[0] >= 40 && lane_position[0] <= 110) && cycle < limit)
+      @(posedge core_clk);
+    if (cycle >= limit)
+      fail("feedback lanes idle");
+  endtask
+
+  task automatic drain_feedback();
+    longint limit;
+    limit = cycle + 30000;
+    fb_on = 1'b0;
+    while (cycle < limit && (lane_queue[0].size() != 0 || lane_queue[1].size() != 0 ||
+                             lane_queue[2].size() != 0 || lane_queue[3].size() != 0))
+      @(posedge core_clk);
+    wait_core(LMS_WINDOW_CYCLES + 400);
+  endtask
+
+  task automatic stop_transmit();
+    tx_valid_percent = 0;
+    wait_core(40);
+  endtask
+
+  // SCENARIO HELPERS
+
+  task automatic load_unity_lines(int dwells[$], logic [15:0] epoch_value);
+    line_t line;
+    foreach (dwells[i]) begin
+      for (int b = 0; b < BEAMS; b++) begin
+        line = random_tap_line(0, 1'b1);
+        line[495:480] = epoch_value;
+        load_tap_line(b, dwells[i], line);
+      end
+      load_weight_line(dwells[i], zero_weight_line());
+    end
+  endtask
+
+  task automatic load_random_lines(int dwells[$], int range, int weight_range);
+    line_t line;
+    foreach (dwells[i]) begin
+      for (int b = 0; b < BEAMS; b++) begin
+        line = random_tap_line(range, 1'b0);
+        load_tap_line(b, dwells[i], line);
+      end
+      load_weight_line(dwells[i], random_weight_line(weight_range));
+    end
+  endtask
+
+  task automatic adaptive_setup();
+    tx_pilot_mode = 1'b1;
+    pilot_amplitude = 64;
+    fb_shift = 0;
+    beam_setup(1'b1, 4, 32768);
+  endtask
+
+  task automatic clear_sticky();
+    reg_write(16'h0005, 32'h00007F00);
+    for (int b = 0; b < BEAMS; b++)
+      reg_write(beam_addr(b, 2), 32'h7);
+  endtask
+
+  task automatic finish_feedback_checks(string what, int dwells[$]);
+    stop_transmit();
+    drain_feedback();
+    check_counters(what);
+    foreach (dwells[i])
+      for (int b = 0; b < BEAMS; b++)
+        check_tap_line(b, dwells[i], what);
+  endtask
+
+  task automatic restore_after_core_reset(logic [15:0] start, logic [15:0] round_trip, bit lms);
+    reg_expect(16'h0001, 32'h7, 32'd0, "CTRL after core reset");
+    reg_write(16'h0002, {16'd0, start});
+    reg_write(16'h0003, {16'd0, round_trip});
+    if (lms)
+      adaptive_setup();
+    else
+      beam_setup(1'b0, 0, 0);
+  endtask
+
+  task automatic all_resets_together();
+    resets_active = 6;
+    fork
+      begin #($urandom_range(0, 30)); pulse_core_reset(CORE_RESET_CYCLES); end
+      begin #($urandom_range(0, 30)); pulse_cfg_reset(CFG_RESET_CYCLES); end
+      begin #($urandom_range(0, 30)); pulse_lane_reset(0, LANE_RESET_CYCLES); end
+      begin #($urandom_range(0, 30)); pulse_lane_reset(1, LANE_RESET_CYCLES); end
+      begin #($urandom_range(0, 30)); pulse_lane_reset(2, LANE_RESET_CYCLES); end
+      begin #($urandom_range(0, 30)); pulse_lane_reset(3, LANE_RESET_CYCLES); end
+    join
+    resets_active = 0;
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    int dwells[$] = '{5, 17, 17, 30};
+    int lengths[$] = '{2, 3, 2, 1};
+    int used[$] = '{5, 17, 30};
+    logic [31:0] value;
+    int serial_mark;
+    check_reset_values("after power-on");
+    load_schedule(0, dwells, lengths);
+    load_random_lines(used, 300, 900);
+    beam_setup(1'b0, 0, 0);
+    reg_write(16'h0002, 32'h1234);
+    reg_write(16'h0003, 32'd3);
+    reg_write(16'h0001, 32'd0);
+    tx_valid_percent = 100;
+    fb_delay = 2;
+    fb_on = 1'b1;
+    enable(0, 1'b0);
+    measure_gap = 1'b1;
+    wait_frames(3);
+
+    // dwell 17 line rewritten while in use: the next entry of 17 reloads it
+    serial_mark = serial_now;
+    load_tap_line(2, 17, random_tap_line(2047, 1'b0));
+    load_weight_line(17, random_weight_line(2047));
+    if (serial_now - serial_mark > 1)
+      fail("bench timing: line rewrite reached the next prefetch");
+    reg_read(16'h0006, value);
+    if (value[15:0] !== tfn && value[15:0] !== tfn - 16'd1)
+      fail($sformatf("TX_FRAME %h while the frame count is %h", value[15:0], tfn));
+    reg_expect(16'h0005, 32'h11, 32'h10, "STATUS running on page 0");
+    wait_frames(8);
+
+    measure_gap = 1'b0;
+    stop_transmit();
+    $display("FIGURE cycles_per_sample %0d", max_transfer_gap);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (max_transfer_gap != 4)
+      fail($sformatf("%0d cycles between transfers at full rate", max_transfer_gap));
+    reg_expect(16'h0006, 32'hFFFF, {16'd0, tfn}, "TX_FRAME at the end");
+    drain_feedback();
+    check_counters("workload");
+    for (int b = 0; b < BEAMS; b++)
+      if (skipped[b] < 6)
+        fail("feedback windows did not complete");
+    disable_transmit();
+    wait_core(20);
+    reg_expect(16'h0005, 32'h10, 32'h00, "STATUS running after disable");
+  endtask
+
+  // ADAPTATION
+
+  task automatic test_adapt();
+    int dwells[$] = '{3, 20};
+    int lengths[$] = '{4, 4};
+    int steps;
+    longint deviation;
+    load_schedule(0, dwells, lengths);
+    load_unity_lines(dwells, 16'hFFF0);
+    adaptive_setup();
+    leak[2] = cplx(26, 0);
+    leak[3] = cplx(-18, 12);
+    reg_write(16'h0002, 32'hFFF0);
+    reg_write(16'h0003, 32'd4);
+    fb_delay = 3;
+    fb_on = 1'b1;
+    lane_idle_percent = 15;
+    enable(0, 1'b1);
+    for (int f = 0; f < 40; f++) begin
+      wait_frames(1);
+      // Ideal channel on beams 0 and 1: the main taps hold within one step of the target
+      for (int b = 0; b < 2; b++)
+        foreach (dwells[i])
+          for (int e = 0; e < 4; e += 3) begin
+            deviation = re(tap(tap_store[b][dwells[i]], e, 0)) - 1024;
+            if (deviation > 16 || deviation < -16)
+              fail($sformatf("beam %0d dwell %0d h%0d%0d[0] at %0d, target tap 1024, step 16", b,
+                             dwells[i], e/2+1, e%2+1, 1024 + deviation));
+          end
+    end
+    finish_feedback_checks("adapt", dwells);
+    for (int b = 0; b < BEAMS; b++)
+      foreach (dwells[i]) begin
+        steps = steps_of_dwell[b][dwells[i]];
+        // one step per dwell per round trip: windows at entry starts, two entries apart
+        if (steps < 3 || steps > 6)
+          fail($sformatf("beam %0d dwell %0d stepped %0d times in 40 frames", b, dwells[i], steps));
+      end
+    if (re(tap(tap_store[2][3], 1, 0)) >= 0)
+      fail("beam 2 cross-polar tap did not move against the leakage");
+  endtask
+
+  // RESETS IN TRAFFIC
+
+  task automatic test_resets();
+    int dwells[$] = '{1, 14};
+    int lengths[$] = '{2, 1};
+    logic [31:0] value;
+    load_schedule(0, dwells, lengths);
+    load_random_lines(dwells, 300, 900);
+    beam_setup(1'b0, 0, 0);
+    reg_write(16'h0002, 32'd100);
+    reg_write(16'h0003, 32'd3);
+    fb_delay = 2;
+    fb_on = 1'b1;
+    enable(0, 1'b0);
+    wait_frames(3);
+
+    // configuration reset alone; transmit must not notice
+    wait_mid_window();
+    pulse_cfg_reset(CFG_RESET_CYCLES);
+    reg_expect(16'h0002, 32'hFFFF, 32'd100, "first access after cfg_rst_n");
+    reg_expect(16'h0005, 32'h10, 32'h10, "running after cfg_rst_n");
+    wait_frames(2);
+
+    // each lane reset alone
+    for (int g = 0; g < 4; g++) begin
+      clear_sticky();
+      wait_mid_window();
+      pulse_lane_reset(g, LANE_RESET_CYCLES);
+      wait_frames(3);
+      reg_read(beam_addr(g, 2), value);
+      if (!value[0])
+        fail($sformatf("lane %0d reset: no restart reported", g));
+      check_counters($sformatf("after lane %0d reset", g));
+    end
+
+    // core reset alone, register access right after it
+    wait_mid_window();
+    pulse_core_reset(CORE_RESET_CYCLES);
+    restore_after_core_reset(16'd7, 16'd3, 1'b0);
+    check_counters("after core reset");
+    enable(0, 1'b0);
+    wait_frames(5);
+    check_counters("after core reset and enable");
+
+    // every reset together, at its minimum length
+    wait_mid_window();
+    all_resets_together();
+    restore_after_core_reset(16'hABC0, 16'd3, 1'b0);
+    enable(0, 1'b0);
+    wait_frames(5);
+    finish_feedback_checks("resets", dwells);
+  endtask
+
+  // REGISTER HANDSHAKE ACROSS RESETS
+
+  longint ack_rise_time;
+  longint req_rise_time;
+
+  task automatic handshake_write(logic [15:0] addr, logic [31:0] wdata, int hold, output bit acked);
+    int waited;
+    bit seen;
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    req_rise_time = longint'($realtime);
+    ack_rise_time = -1;
+    waited = 0;
+    seen = 1'b0;
+    acked = 1'b0;
+    while (waited < 400) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (!cfg_rst_n) begin
+        reg_req <= 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1 && !seen) begin
+        seen = 1'b1;
+        acked = 1'b1;
+        ack_rise_time = longint'($realtime);
+      end else if (seen && reg_ack !== 1'b1) begin
+        fail("reg_ack fell before reg_req");
+      end
+      if (seen) begin
+        if (hold == 0)
+          break;
+        hold--;
+      end
+    end
+    if (!seen)
+      fail("handshake: no reg_ack");
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (reg_ack === 1'b1 && waited < 400);
+  endtask
+
+  task automatic test_handshake();
+    logic [31:0] value;
+    logic [15:0] written;
+    logic [15:0] old;
+    bit acked;
+    realtime fall_time;
+    realtime release_time;
+    wait_cfg(4);
+
+    // core reset at each core cycle of a write
+    for (int k = 0; k < 48; k++) begin
+      written = 16'($urandom_range(1, 65535));
+      fork
+        handshake_write(16'h0002, {16'd0, written}, 4, acked);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge core_clk);
+          fall_time = $realtime;
+          pulse_core_reset(CORE_RESET_CYCLES);
+          release_time = $realtime - 4 * core_period;
+        end
+      join
+      reg_read(16'h0002, value);
+      if (ack_rise_time >= 0 && ack_rise_time < release_time) begin
+        if (ack_rise_time > fall_time + 4 * core_period + 65.0 && ack_rise_time < release_time)
+          fail($sformatf("offset %0d: reg_ack rose while the core was in reset", k));
+        if (value[15:0] !== 16'd0)
+          fail($sformatf("offset %0d: access acknowledged before the reset was made again", k));
+      end else if (value[15:0] !== written) begin
+        fail($sformatf("offset %0d: access not acknowledged before the reset was not made after it (%h)",
+                       k, value[15:0]));
+      end
+    end
+
+    // configuration reset at each cfg cycle of a write
+    reg_write(16'h0003, 32'd1234);
+    for (int j = 0; j < 14; j++) begin
+      old = 16'($urandom_range(1, 65535));
+      reg_write(16'h0002, {16'd0, old});
+      written = ~old;
+      fork
+        handshake_write(16'h0002, {16'd0, written}, 0, acked);
+        begin
+          @(posedge reg_req);
+          repeat (j) @(posedge cfg_clk);
+          pulse_cfg_reset(CFG_RESET_CYCLES);
+        end
+      join
+      if (reg_ack !== 1'b0)
+        fail($sformatf("cfg offset %0d: reg_ack high after cfg_rst_n", j));
+      reg_read(16'h0002, value);
+      if (value[15:0] !== old && value[15:0] !== written)
+        fail($sformatf("cfg offset %0d: START_FRAME torn to %h", j, value[15:0]));
+      reg_expect(16'h0003, 32'hFFFF, 32'd1234, "ROUND_TRIP after cfg_rst_n");
+      reg_expect(16'h0001, 32'h7, 32'd0, "CTRL after cfg_rst_n");
+    end
+
+    // both resets in each cfg cycle of a read
+    for (int j = 0; j < 10; j++) begin
+      fork
+        begin
+          @(posedge cfg_clk);
+          reg_req <= 1'b1;
+          reg_we <= 1'b0;
+          reg_addr <= 16'h0000;
+        end
+        begin
+          @(posedge reg_req);
+          repeat (j) @(posedge cfg_clk);
+          fork
+            pulse_cfg_reset(CFG_RESET_CYCLES);
+            pulse_core_reset(CORE_RESET_CYCLES);
+          join
+        end
+      join
+      reg_req <= 1'b0;
+      wait_cfg(2);
+      reg_expect(16'h0000, 32'hFFFFFFFF, ID_VALUE, "ID after both resets");
+      reg_expect(16'h0003, 32'hFFFF, 32'd45410, "ROUND_TRIP after both resets");
+    end
+  endtask
+
+  // ENABLE MID-STREAM
+
+  task automatic test_enable();
+    int page1[$] = '{7, 11, 7, 25};
+    int lengths1[$] = '{1, 1, 2, 1};
+    int page0[$] = '{2, 19};
+    int lengths0[$] = '{3, 2};
+    int used[$] = '{7, 11, 25, 2, 19};
+    logic [15:0] switch_at;
+    load_schedule(1, page1, lengths1);
+    load_schedule(0, page0, lengths0);
+    load_random_lines(used, 400, 1200);
+    beam_setup(1'b0, 0, 0);
+    reg_write(16'h0002, 32'hFFFE);
+    reg_write(16'h0003, 32'd2);
+    tx_valid_percent = 100;
+    wait_core(2000 + $urandom_range(0, 997));
+    if (transfers_total != 0)
+      fail("words accepted before the enable");
+    enable(1, 1'b0);
+    wait_frames(3);
+    reg_expect(16'h0005, 32'h1F, 32'h13, "STATUS with both pointers on page 1");
+
+    // page switch in the middle of an entry
+    wait_sample(100);
+    switch_at = tfn + 16'd3;
+    reg_write(16'h0004, {16'd0, switch_at});
+    reg_expect(16'h0004, 32'h1FFFF, {15'd0, 1'b1, switch_at}, "PAGE_SWITCH armed");
+    wait_frames(5);
+    reg_expect(16'h0005, 32'h1, 32'h0, "transmit page after the switch");
+
+    // disable mid-frame with zero samples in the taps, then a new origin
+    tx_zero_mode = 1'b1;
+    wait_core(8 * TAPS + 8);
+    disable_transmit();
+    wait_core(40);
+    tx_zero_mode = 1'b0;
+    reg_expect(16'h0005, 32'h10, 32'h00, "running after disable");
+    wait_core(700 + $urandom_range(0, 300));
+    reg_write(16'h0002, 32'h0100);
+    enable(0, 1'b0);
+    wait_frames(4);
+    stop_transmit();
+    reg_expect(16'h0006, 32'hFFFF, {16'd0, tfn}, "TX_FRAME after the new origin");
+  endtask
+
+  // LANES AT FULL RATE, OUTAGE AND RESTART
+
+  task automatic test_lanes();
+    int dwells[$] = '{4, 9, 13};
+    int lengths[$] = '{4, 4, 8};
+    logic [31:0] value;
+    load_schedule(0, dwells, lengths);
+    load_unity_lines(dwells, 16'h0200);
+    adaptive_setup();
+    for (int b = 0; b < BEAMS; b++)
+      leak[b] = cplx(8 * b + 6, 5 - 3 * b);
+    reg_write(16'h0002, 32'h0200);
+    reg_write(16'h0003, 32'd4);
+    fb_delay = 3;
+    fb_on = 1'b1;
+    lane_idle_percent = 15;
+    enable(0, 1'b1);
+    wait_frames(4);
+    clear_sticky();
+    wait_frames(20);
+    for (int b = 0; b < BEAMS; b++)
+      reg_expect(beam_addr(b, 2), 32'h7, 32'h0, $sformatf("BEAM_STATUS %0d at the full lane rate", b));
+    reg_expect(16'h0005, 32'h1F00, 32'h0, "STATUS lanes at the full rate");
+    check_counters("full lane rate");
+
+    // outage of several round trips
+    fb_on = 1'b0;
+    wait_frames(14);
+    fb_on = 1'b1;
+    wait_frames(10);
+
+    // one lane restarts: all lanes realign at a following header
+    wait_mid_window();
+    pulse_lane_reset(1, LANE_RESET_CYCLES);
+    wait_frames(8);
+    reg_read(beam_addr(1, 2), value);
+    if (!value[0])
+      fail("lane 1 restart not reported");
+    finish_feedback_checks("lanes", dwells);
+  endtask
+
+  // PAGES AND CORE RESET WITH FEEDBACK IN FLIGHT
+
+  task automatic test_pages();
+    int page0[$] = '{2, 6};
+    int page1[$] = '{9, 12};
+    int lengths[$] = '{4, 4};
+    int rewrite[$] = '{17, 2};
+    int all[$] = '{2, 6, 9, 12, 17};
+    logic [31:0] value;
+    logic [15:0] switch_at;
+    int last_serial;
+    load_schedule(0, page0, lengths);
+    load_schedule(1, page1, lengths);
+    load_unity_lines(all, 16'h0300);
+    adaptive_setup();
+    leak[1] = cplx(20, -9);
+    reg_write(16'h0002, 32'h0300);
+    reg_write(16'h0003, 32'd4);
+    fb_delay = 3;
+    fb_on = 1'b1;
+    enable(0, 1'b1);
+    wait_frames(6);
+
+    // a schedule write to the page in use is refused
+    clear_sticky();
+    reg_read(16'h2000, value);
+    reg_write(16'h2000, value ^ 32'h0000001F);
+    reg_expect(16'h2000, 32'hFFFFFFFF, value, "schedule entry after a refused write");
+    reg_expect(16'h0005, 32'h2000, 32'h2000, "refused after a write to the page in use");
+    clear_sticky();
+
+    // page switch at an entry boundary, a second write while busy is refused
+    switch_at = start_frame_reg + 16'(4 * ((int'(tfn - start_frame_reg) + 6) / 4));
+    reg_write(16'h0004, {16'd0, switch_at});
+    reg_expect(16'h0004, 32'h1FFFF, {15'd0, 1'b1, switch_at}, "PAGE_SWITCH busy");
+    reg_expect(16'h0005, 32'h4, 32'h4, "STATUS switch busy");
+    reg_write(16'h0004, {16'd0, switch_at + 16'd8});
+    reg_expect(16'h0004, 32'h1FFFF, {15'd0, 1'b1, switch_at}, "PAGE_SWITCH after a refused write");
+    reg_expect(16'h0005, 32'h2000, 32'h2000, "refused after a second page switch");
+    clear_sticky();
+    for (int i = 0; i < 60; i++) begin
+      wait_core(400);
+      reg_read(16'h0004, value);
+      if (!value[16])
+        break;
+    end
+    if (value[16])
+      fail("page switch still busy after the round trip");
+    if (switch_busy)
+      fail("page switch released before the feedback pointer reached it");
+    reg_expect(16'h0005, 32'h3, 32'h3, "both pointers on page 1");
+
+    // the idle page is rewritten, then taken into use
+    load_schedule(0, rewrite, lengths);
+    reg_expect(16'h0005, 32'h2000, 32'h0, "no refusal for the idle page");
+    switch_at = start_frame_reg + 16'(4 * ((int'(tfn - start_frame_reg) + 6) / 4));
+    reg_write(16'h0004, {16'd0, switch_at});
+    wait_frames(14);
+
+    // core reset with feedback in flight: nothing is used in the hold-off
+    wait_mid_window();
+    last_serial = serial_now;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    restore_after_core_reset(frame_of[last_serial - fb_delay + 1], 16'd4, 1'b1);
+    fork
+      for (int s = last_serial - fb_delay + 1; s <= last_serial; s++) begin
+        wait_core(1000);
+        push_feedback(s);
+      end
+    join_none
+    enable(0, 1'b1);
+    while (frames_since_enable < 4) begin
+      for (int b = 0; b < BEAMS; b++)
+        reg_expect(beam_addr(b, 3), 32'hFFFF, 32'd0, "UPDATES in the hold-off");
+      reg_read(16'h0005, value);
+      if (!value[3] && frames_since_enable < 4)
+        fail("STATUS hold-off clear within the hold-off");
+    end
+    wait_frames(12);
+    finish_feedback_checks("pages", all);
+  endtask
+
+  // REALIGNMENT AFTER LANE AND CORE RESETS
+
+  task automatic test_realign();
+    int dwells[$] = '{8, 21};
+    int lengths[$] = '{4, 4};
+    logic [31:0] value;
+    load_schedule(0, dwells, lengths);
+    load_unity_lines(dwells, 16'h7000);
+    adaptive_setup();
+    for (int b = 0; b < BEAMS; b++)
+      leak[b] = cplx(15 - 4 * b, 3 * b);
+    reg_write(16'h0002, 32'h7000);
+    reg_write(16'h0003, 32'd4);
+    fb_delay = 3;
+    fb_on = 1'b1;
+    enable(0, 1'b1);
+    wait_frames(6);
+    for (int g = 0; g < 4; g++) begin
+      clear_sticky();
+      wait_mid_window();
+      pulse_lane_reset(g, LANE_RESET_CYCLES);
+      wait_frames(5);
+      reg_read(beam_addr(g, 2), value);
+      if (!value[0])
+        fail($sformatf("lane %0d restart not reported", g));
+    end
+    check_counters("after lane resets");
+    wait_mid_window();
+    pulse_core_reset(CORE_RESET_CYCLES);
+    restore_after_core_reset(tfn + 16'd9, 16'd4, 1'b1);
+    enable(0, 1'b1);
+    wait_frames(12);
+    finish_feedback_checks("realign", dwells);
+  endtask
+
+  // HOST WRITE AND DWELL SWITCH AGAINST THE LINE UPDATE
+
+  task automatic test_collide();
+    int long_entry[$] = '{8};
+    int long_length[$] = '{16};
+    int short_entry[$] = '{10};
+    int short_length[$] = '{1};
+    int all[$] = '{8, 10};
+    line_t line_before;
+    line_t candidate;
+    line_t read_back;
+    line_t hosted;
+    corr_t corr;
+    logic [31:0] values[$];
+    logic [31:0] value;
+    int count;
+    int s;
+    longint completed;
+    longint measured;
+    bit found;
+    load_schedule(0, long_entry, long_length);
+    load_schedule(1, short_entry, short_length);
+    load_unity_lines(all, 16'h0040);
+    adaptive_setup();
+    leak[1] = cplx(30, 10);
+    reg_write(16'h0002, 32'h0040);
+    reg_write(16'h0003, 32'd3);
+    fb_delay = 2;
+    fb_on = 1'b1;
+    enable(0, 1'b1);
+
+    // host writes to beam 1's line around its update
+    measured = -1;
+    for (int round = 0; round < 4; round++) begin
+      count = updates[1];
+      while (updates[1] == count && cycle < 400000)
+        @(posedge core_clk);
+      completed = cycle;
+      s = last_used_serial[1];
+      line_before = prestep_line[1][8];
+      corr = correlate(fb_window[1][s], frame_of[s]);
+      if (measured < 0) begin
+        do reg_read(beam_addr(1, 3), value); while (value[15:0] != 16'(updates[1]) && cycle < completed + 5000);
+        measured = cycle - completed;
+        $display("line update seen %0d cycles after the window", measured);
+        wait_frames(2);
+        check_tap_line(1, 8, "first update");
+        continue;
+      end
+      if (measured > 200)
+        wait_core(int'(measured) - 200);
+      values.delete();
+      for (int i = 0; i < 24; i++) begin
+        values.push_back($urandom);
+        reg_write(beam_addr(1, 12'h800 + 16 * 8 + 2), values[i]);
+      end
+      wait_core(LMS_WINDOW_CYCLES);
+      for (int h = 0; h < 16; h++) begin
+        reg_read(beam_addr(1, 12'h800 + 16 * 8 + h), value);
+        read_back[32*h +: 32] = value;
+      end
+      found = 1'b0;
+      for (int j = 0; j <= values.size(); j++) begin
+        hosted = line_before;
+        if (j > 0)
+          hosted[64 +: 32] = values[j-1];
+        candidate = lms_step(hosted, corr, target[1], step_shift[1]);
+        if (j < values.size())
+          candidate[64 +: 32] = values[values.size()-1];
+        if (candidate == read_back)
+          found = 1'b1;
+      end
+      if (!found)
+        fail($sformatf("round %0d: line after host writes during the update is no ordered outcome", round));
+      tap_store[1][8] = read_back;
+      wait_frames(1);
+    end
+    stop_transmit();
+    drain_feedback();
+    check_counters("host writes");
+    check_tap_line(1, 8, "host writes");
+    tx_zero_mode = 1'b1;
+    tx_valid_percent = 100;
+    wait_core(8 * TAPS + 8);
+    disable_transmit();
+    tx_zero_mode = 1'b0;
+
+    // one-frame entries: a prefetch of the line every frame, feedback phase swept
+    reg_write(16'h0002, 32'h0900);
+    count = updates[0];
+    orders_decided = 0;
+    fb_on = 1'b1;
+    enable(1, 1'b1);
+    for (int round = 0; round < 12; round++) begin
+      push_offset = 80 * round;
+      wait_frames(3);
+    end
+    push_offset = 0;
+    finish_feedback_checks("dwell switches", all);
+    $display("%0d line updates with one-frame entries, %0d orders decided from the outputs",
+             updates[0] - count, orders_decided);
+    if (updates[0] - count < 5 || orders_decided < 5)
+      fail("too few line updates met a prefetch");
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    #2ms;
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, core_clk %0.3f ns, TAPS %0d", test_name, core_period, TAPS);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "adapt":    test_adapt();
+      "resets":   test_resets();
+      "handshake": test_handshake();
+      "enable":   test_enable();
+      "lanes":    test_lanes();
+      "pages":    test_pages();
+      "realign":  test_realign();
+      "collide":  test_collide();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
