@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The platform's technology LEF, which sign-off reads: its via rules carry the
+# names that the grid's generated vias are written with in the DEF.
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
