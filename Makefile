@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-.PHONY: all synth place beam-place top-place beam-synth top-synth abstract pictures cts route final gds clean-% FORCE
+.PHONY: all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow cts route final gds clean-% FORCE
 
 all: place
 
@@ -53,7 +53,7 @@ define stamp
 endef
 
 # 1 SYNTHESIS
-build/%/1_synth.stamp: tools/synth.tcl $$(RTL_$$*) $$(call sdc,$$*) $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
+build/%/1_synth.stamp: tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $$(RTL_$$*) $$(call sdc,$$*) $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_TOOL) $(call libs,$*) $(THREADS))
 
 build/%/1_synth.v: build/%/1_synth.stamp
@@ -71,7 +71,7 @@ build/%.def: build/%.odb
 # 2 FLOORPLAN: outline, macros, pins, scan cells
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl
 
-build/%/2_floorplan.stamp: $(FLOORPLAN_SCRIPTS) flow/$$*.cfg.tcl $$(call sdc,$$*) build/%/1_synth.v $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
+build/%/2_floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(CELL_LEF) flow/$$*.cfg.tcl $$(call sdc,$$*) build/%/1_synth.v $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL))
 
 build/%/2_floorplan.odb: build/%/2_floorplan.stamp
@@ -133,16 +133,48 @@ $(VIEW_LEF) $(VIEW_LIBS) &: $(VIEWS)/abstract.stamp
 	$(foreach corner,$(CORNERS),$(call abstract_corner,$(corner)))
 	@touch $(VIEW_LEF) $(VIEW_LIBS)
 
+# The sign-off configuration names the views by the kit's corner names.
+SIGNOFF_VIEWS := build/$(PARTITION)/$(PARTITION).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/$(PARTITION)/$(PARTITION)_$(corner).lib)
+
+$(SIGNOFF_VIEWS) &: $(VIEW_LEF) $(VIEW_LIBS)
+	cp $(VIEW_LEF) build/$(PARTITION)/$(PARTITION).lef
+	cp $(VIEWS)/$(PARTITION)_slow.lib build/$(PARTITION)/$(PARTITION)_slow_1p08V_125C.lib
+	cp $(VIEWS)/$(PARTITION)_typ.lib build/$(PARTITION)/$(PARTITION)_typ_1p20V_25C.lib
+	cp $(VIEWS)/$(PARTITION)_fast.lib build/$(PARTITION)/$(PARTITION)_fast_1p32V_m40C.lib
+
 # LEVEL TARGETS
 beam-synth: build/$(PARTITION)/1_synth.v
 top-synth: build/$(TOP)/1_synth.v
 synth: beam-synth top-synth
 
-beam-place: build/$(PARTITION)/4_place.odb build/$(PARTITION)/4_place.png $(VIEW_LEF) $(VIEW_LIBS)
+beam-place: build/$(PARTITION)/4_place.odb build/$(PARTITION)/4_place.png $(VIEW_LEF) $(VIEW_LIBS) $(SIGNOFF_VIEWS)
 top-place: build/$(TOP)/4_place.odb build/$(TOP)/4_place.png
 place: beam-place top-place
 
-abstract: $(VIEW_LEF) $(VIEW_LIBS)
+abstract: $(VIEW_LEF) $(VIEW_LIBS) $(SIGNOFF_VIEWS)
+
+# FLOORPLAN CHECKS
+CHECK_LEFS_xpic_beam := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+CHECK_LEFS_xpic_top := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEW_LEF)
+
+check-floorplan: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def $(VIEW_LEF)
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --def build/$(level)/4_place.def \
+	  --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) || status=1; ) \
+	exit $$status
+
+# EARLY SIGN-OFF
+# Constraints and taps of each placed level, before the tree and routing
+early: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def
+	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/4_place.def --out build/early/beam
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/4_place.def --out build/early/top
+
+# CI
+# Both levels through placement, their pictures and checks, and the early
+# sign-off of each; make stops at the first failure.
+ci-flow: place
+	$(MAKE) check-floorplan
+	$(MAKE) early
 
 # LATER STAGES
 # Clock tree, routing, the final database and GDS follow as 5_cts, 6_route,

@@ -12,12 +12,118 @@ foreach { layer adjustment } $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PLACEMENT REGIONS
+# Each region: name, patterns of register names, box in um. Gates lose their
+# module's name in synthesis, so a region also takes every gate that lies
+# between two of its registers, and each time it is formed again it takes the
+# buffers that placement has put on those paths.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sequential {^sg13g2_(s?df|dl[hl]|s?lgcp)}
+
+proc stops_cone { inst } {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp $::sequential [$master getName]]}]
+}
+
+# Gates reached from the pins of the given direction, through gates only
+proc cone { starts direction } {
+  set reached [dict create]
+  set queue $starts
+  while { [llength $queue] > 0 } {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || $net eq "" || [$net getSigType] ni {SIGNAL CLOCK} } { continue }
+    foreach next [$net getITerms] {
+      if { $direction eq "forward" ? ![$next isInputSignal] : ![$next isOutputSignal] } { continue }
+      set inst [$next getInst]
+      if { [stops_cone $inst] || [dict exists $reached [$inst getName]] } { continue }
+      dict set reached [$inst getName] $inst
+      foreach onward [$inst getITerms] {
+        if { $direction eq "forward" ? [$onward isOutputSignal] : [$onward isInputSignal] } {
+          lappend queue $onward
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+proc form_regions { block dbu } {
+  foreach entry $::placement_regions {
+    lassign $entry name patterns x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+
+    set registers {}
+    set outputs {}
+    set inputs {}
+    foreach inst [$block getInsts] {
+      if { ![stops_cone $inst] || [[$inst getMaster] isBlock] } { continue }
+      foreach pattern $patterns {
+        if { [string match $pattern [$inst getName]] } {
+          lappend registers $inst
+          foreach iterm [$inst getITerms] {
+            if { [$iterm isOutputSignal] } { lappend outputs $iterm }
+            if { [$iterm isInputSignal] } { lappend inputs $iterm }
+          }
+          break
+        }
+      }
+    }
+    if { [llength $registers] == 0 } {
+      error "region $name: no register matches $patterns"
+    }
+    set after [cone $outputs forward]
+    set before [cone $inputs backward]
+    set gates 0
+    foreach inst $registers { $group addInst $inst }
+    dict for { gate inst } $after {
+      if { [dict exists $before $gate] } {
+        $group addInst $inst
+        incr gates
+      }
+    }
+    puts [format "region %s: %d registers, %d gates in %.1f %.1f %.1f %.1f" \
+      $name [llength $registers] $gates $x1 $y1 $x2 $y2]
+  }
+}
+
+proc drop_regions { block } {
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 # GLOBAL PLACEMENT
+# Buffers that the placer adds join no region and are pushed out of it. So
+# the regions are formed again after the first pass, with those buffers, and
+# a second pass brings them in. Repair buffers then go where their wires run,
+# and legalization moves cells little, so the regions are dropped for it.
+form_regions $block $dbu
 global_placement -timing_driven -routability_driven -density $place_density
+if { [llength $placement_regions] > 0 } {
+  drop_regions $block
+  form_regions $block $dbu
+  global_placement -incremental -timing_driven -routability_driven -density $place_density
+  drop_regions $block
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Long bus wires to and from the partition pins need buffers sized for
+# timing, which the limits alone don't give them.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -33,8 +139,6 @@ puts [format "tns %.3f ns" [sta::total_negative_slack -max]]
 # UTILIZATION
 # Cells and SRAMs over the core. Hardened partitions are left out with the
 # strip that holds them and their channels, up to the channel above them.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set cell_area 0.0
 set macro_area 0.0

@@ -1,17 +1,19 @@
 # FLOORPLAN
-# The core holds the routed cells and the three SRAMs at 66%. From synthesis,
-# 1.3 times the logic area (scan cells, clock tree, repair) gives 64%; the first
-# placement held 567,000 um2 of cells with scan cells and placement repair, and
-# another 17% for the tree and timing repair gives 67%. Width and height are
-# shared with the top die, which takes four partitions in a row under its north
-# band. The outline is a whole number of sites (0.48 um) and rows (3.78 um), so
-# that copies placed on the top's grid keep their pins on its tracks.
-set die_width 884.64
-set die_height 1504.44
+# The core holds the routed cells and the three SRAMs at 66%. Synthesis gives
+# 401,000 um2 of logic. The first placement grew the logic by 1.17 (scan cells
+# and placement repair), and the tree and timing repair add another 17%, so the
+# routed logic is taken as 1.36 times synthesis (548,000 um2) against 1.3 in
+# the first estimate. With the SRAMs (192,000 um2) that needs 1,121,000 um2 of
+# core. Width and height are shared with the top die, which takes four
+# partitions in a row under its north band and must stay 2:1. The outline is a
+# whole number of sites (0.48 um) and rows (3.78 um), so that copies placed on
+# the top's grid keep their pins on its tracks.
+set die_width 842.88
+set die_height 1387.26
 set core_margin 10.0
 set site CoreSite
 set target_utilization 0.66
-set routed_area_factor 1.3
+set routed_area_factor 1.36
 
 # Metal1 to Metal5 tracks on the cell grid, not the technology LEF's pitches
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -32,15 +34,18 @@ set macro_strips {
 
 # PINS
 # Interface pins on the north edge, over the logic column between the SRAM
-# strips; lane pins on the south edge in the middle, under the lane receiver.
+# strips (170 um in from each side edge); lane pins on the south edge in the
+# middle, under the lane receiver.
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set pin_spacing_tracks 2
 set centre [expr {$die_width / 2.0}]
+set column_west 175
+set column_east [expr {$die_width - 175}]
 set pin_regions [list \
-  {dsk_* scan_in* scan_out* scan_en test_mode} top:150-300 \
-  {beam_in_* beam_out_* core_clk core_rst_n core_mem_off} top:300-580 \
-  {rb_* dw_*} top:580-730 \
+  {dsk_* scan_in* scan_out* scan_en test_mode} top:$column_west-[expr {$centre - 160}] \
+  {beam_in_* beam_out_* core_clk core_rst_n core_mem_off} top:[expr {$centre - 160}]-[expr {$centre + 60}] \
+  {rb_* dw_*} top:[expr {$centre + 60}]-$column_east \
   {fb_*} bottom:[expr {$centre - 30}]-[expr {$centre + 30}] \
 ]
 set pin_follow {}
@@ -81,6 +86,7 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.72
+set placement_regions {}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # REPORTS

@@ -1,16 +1,18 @@
 # FLOORPLAN
-# A 2:1 die under 7 mm2: four partitions of 884.64 um with 40 um channels and
-# 40 um margins west, east and south give 3739.2 um. The north band above the
-# partitions' channel is 243 um high, which holds the top's routed cells and
-# its two SRAMs at 64%. The core margin snaps to 39.84 um across (sites) and
-# 41.58 um up (rows), and the channel is 84 tracks, so every partition's origin
-# lies on the top's tracks.
-set die_width 3739.2
-set die_height 1869.6
+# A 2:1 die under 7 mm2: four partitions of 842.88 um with 40 um channels and
+# 40 um margins west, east and south give 3572.16 um, and a height of 1786.08 um
+# (6.38 mm2). The north band above the partitions' channel is 273 um high. The
+# first placement grew the top's logic by 1.29 over synthesis, and the tree and
+# timing repair add another 17%, which puts the band's 955,000 um2 at 66% with
+# the two SRAMs. The core margin snaps to 39.84 um across (sites) and 41.58 um
+# up (rows), and the channel is 84 tracks, so every partition's origin lies on
+# the top's tracks.
+set die_width 3572.16
+set die_height 1786.08
 set core_margin 39.8
 set site CoreSite
 set target_utilization 0.66
-set routed_area_factor 1.3
+set routed_area_factor 1.5
 
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
@@ -21,10 +23,12 @@ set track_pitch_y 0.42
 # Partitions in a row along the south edge, beam 0 at the west. The weight
 # store lies along the north edge at the east end, over the co-beam stage and
 # DAC output; the dwell schedule lies west of the middle. Both face south.
+# The partitions' keep-out fills the channels between them (half the channel
+# on each side) and the channel above them, which are left to the router.
 set macro_margin 0.0
 set macro_channel 40.32
 set macro_strips {
-  {xpic_beam south west R0 10.0 10.0}
+  {xpic_beam south west R0 20.16 40.32}
   {RM_IHPSG13_1P_256x64_c2_bm_bist north east R0 40.0 10.0}
   {RM_IHPSG13_1P_256x32_c2_bm_bist north centre R0 40.0 10.0}
 }
@@ -36,10 +40,10 @@ set macro_strips {
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set pin_spacing_tracks 2
-set band_bottom 1600
-set band_top 1820
+set band_bottom 1480
+set band_top 1735
 set pin_regions [list \
-  {reg_* cfg_clk cfg_rst_n core_clk core_rst_n scan_en test_mode scan_in* scan_out*} top:1870-2895 \
+  {reg_* cfg_clk cfg_rst_n core_clk core_rst_n scan_en test_mode scan_in* scan_out*} top:[expr {$die_width / 2.0}]-[expr {$die_width - 39.84 - 784.48 - 20.0}] \
   {tx_*} left:$band_bottom-$band_top \
   {dac_*} right:$band_bottom-$band_top \
 ]
@@ -83,6 +87,16 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set place_density 0.6
+
+# The co-beam stage, with its operand and weight registers, stays in the east
+# half of the band with the DAC output and the weight store's logic. Left
+# free, its operand registers follow the partition pins along the band and
+# the wire to the multipliers lands inside the multiply cycle. The region's
+# registers and the gates between them take 251,000 um2, which the east half
+# holds at 68% beside the weight store and its halo.
+set placement_regions [list \
+  [list east_end {u_cobeam.* u_dac_out.* u_weight_store.*} [expr {$die_width / 2.0}] 1469.16 [expr {$die_width - 39.84}] 1742.58] \
+]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # REPORTS
