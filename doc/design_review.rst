@@ -66,7 +66,7 @@ Findings on the plan
      - Either reset clears both sides, each synchronized into the other, and
        the read side discards to the first header after both are out of
        reset.
-     - bench runs ``resets`` and ``reset_min``
+     - bench runs ``resets`` and ``realign``
    * - R7
      - A core reset alone with both toggles at 1 acknowledges the next request
        at once with stale data, or replays the last access. A configuration
@@ -75,14 +75,14 @@ Findings on the plan
      - Both ends are reset by both resets, synchronized; ``reg_ack`` stays low
        while the core is in reset; address and data are captured into core
        registers.
-     - bench runs ``resets`` and ``reset_min``
+     - bench runs ``handshake`` and ``resets``
    * - R8
      - A host write or a prefetch lands inside an LMS line update: the host
        write is lost, or the shadow bank gets a torn tap set.
      - medium
      - The LMS holds the tap store for the whole line; prefetch and host
        accesses wait, with the outcomes stated in the interface description.
-     - bench run ``adapt``
+     - bench run ``collide``
    * - R9
      - With the co-beam stage in the middle of the north band, the cut east of
        it carries 391 bus wires in a 121 um strip under the SRAMs, against
@@ -136,14 +136,15 @@ Cases from the second reading
      - On a lane restart or lost samples every partition drops its partial
        window and every lane discards to its next header; release resumes when
        all heads are headers with the same frame number.
-     - bench runs ``resets`` and ``lanes``
+     - bench runs ``lanes``, ``resets`` and ``realign``
    * - C3
      - A feedback outage of more than 65,536 frames leaves the feedback pointer
        aliased on the 16-bit frame number, on the wrong dwell.
      - medium
      - The feedback pointer advances by itself whenever its age exceeds the
        round trip, and ignores returning numbers during the hold-off.
-     - bench run ``outage``
+     - unit bench of the dwell scheduler (an outage of 67,000 frames);
+       bench run ``lanes`` for a short outage
    * - C4
      - A second page switch within one round trip moves the feedback pointer
        on the wrong frame, so it stays on the opposite page.
@@ -158,12 +159,14 @@ Cases from the second reading
      - medium
      - The core reset is synchronized on assertion too: the SRAM enables are
        cleared on a clock edge one cycle before the logic is reset.
-     - bench run ``reset_min``; gate-level and sign-off timing of the reset
-       path (first full pass)
+     - bench runs ``resets`` and ``handshake``; the order of ``core_mem_off``
+       and the reset is not checked by the top-level bench. Gate-level
+       simulation and sign-off timing of the reset path come with the first
+       full pass.
    * - C6
      - A core reset after ``reg_ack`` rose, with ``reg_req`` still high, looks
        like a new request and repeats the access.
      - medium
      - The configuration side keeps the acknowledged state through a core
        reset; ``reg_ack`` stays high until ``reg_req`` falls.
-     - bench run ``resets``
+     - bench run ``handshake``

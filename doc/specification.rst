@@ -547,7 +547,10 @@ drives its domain directly.
 
 The clock of a domain must run while its reset is low. No port accepts a
 transfer while the logic behind it is in reset: ``tx_ready`` and ``reg_ack`` are
-low and lane samples are dropped.
+low and lane samples are dropped. Note that an access which the core made
+before its reset may still be acknowledged until the core's reset state has
+crossed to ``cfg_clk``, that is up to 4 ``core_clk`` cycles plus 5 ``cfg_clk``
+cycles after ``core_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -1454,7 +1454,9 @@ module xpic_tb;
       join
       reg_read(16'h0002, value);
       if (ack_rise_time >= 0 && ack_rise_time < release_time) begin
-        if (ack_rise_time > fall_time + 4 * core_period + 65.0 && ack_rise_time < release_time)
+        // An access made before the reset may still be acknowledged until the core's
+        // reset state has crossed to cfg_clk: 4 core cycles plus 5 cfg cycles.
+        if (ack_rise_time > fall_time + 4 * core_period + 100.0 && ack_rise_time < release_time)
           fail($sformatf("offset %0d: reg_ack rose while the core was in reset", k));
         if (value[15:0] !== 16'd0)
           fail($sformatf("offset %0d: access acknowledged before the reset was made again", k));
