@@ -3,6 +3,6 @@ first_synthesis,xpic_beam,synthesis TAPS=4,-0.12,,,,,677638,f5a2a98,layout estim
 first_synthesis,xpic_beam,synthesis TAPS=3,-0.25,,,,,593490,f5a2a98,layout estimate of synthesis; chosen
 first_synthesis,xpic_beam,synthesis TAPS=2,-0.25,,,,,512481,f5a2a98,layout estimate of synthesis
 placement_0,xpic_beam,placement TAPS=4,0.320,0.000,-0.757,,,758395,700d7f4,slow corner; cells and SRAMs; utilization 59.2%
-placement_0,xpic_top,placement,-1.172,-57.08,-0.57,,,557083,700d7f4,co-beam stage spread over 2.7 mm; utilization 62.9%
+placement_0,xpic_top,placement,-1.172,-57.08,-0.57,,,556788,700d7f4,co-beam stage spread over 2.7 mm; utilization 62.9%
 placement_1,xpic_beam,placement TAPS=3,0.497,0.000,-0.76,,,661792,6c84850,slow corner; utilization 58.9%
 placement_1,xpic_top,placement,0.129,0.000,-0.41,,,557225,6c84850,east region for the co-beam stage; utilization 58.4%
