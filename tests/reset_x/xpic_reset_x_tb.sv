@@ -155,6 +155,24 @@ module xpic_reset_x_tb;
     end
   end
 
+  // SRAM ENABLES AHEAD OF THE CORE RESET
+  // A core reset must clear the SRAM enables one cycle before it resets the
+  // logic that drives the SRAM address and write enable.
+  logic order_watch = 1'b0;
+  logic mem_off_before = 1'b0;
+  logic reset_before = 1'b1;
+  int mem_off_seen = 0;
+
+  always @(negedge core_clk) begin
+    if (order_watch && reset_before === 1'b1 && dut.core_rst_sync_n === 1'b0 && mem_off_before !== 1'b1) begin
+      errors++;
+      $error("core reset reached the logic at %t without the SRAM enables off a cycle before", $realtime);
+    end
+    if (order_watch && dut.core_mem_off === 1'b1) mem_off_seen++;
+    mem_off_before = dut.core_mem_off;
+    reset_before = dut.core_rst_sync_n;
+  end
+
   // SEQUENCE
   initial begin
     $timeformat(-9, 2, " ns", 0);
@@ -170,6 +188,18 @@ module xpic_reset_x_tb;
     check_controls($sformatf("after %0d idle cycles", IDLE_CYCLES));
     watching = 1'b0;
 
+    // second core reset, in mid-cycle, to see the enable order
+    order_watch = 1'b1;
+    #2.1 core_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #1.7 core_rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+    order_watch = 1'b0;
+    if (mem_off_seen == 0) begin
+      errors++;
+      $error("core_mem_off never rose during the second core reset");
+    end
+
     foreach (unknown_samples[name]) begin
       errors++;
       $error("%s unknown in %0d samples after release, first at %t", name, unknown_samples[name],
@@ -179,7 +209,7 @@ module xpic_reset_x_tb;
     if (errors == 0) begin
       $display("RESET-X PASS: control outputs known after reset and %0d idle cycles", IDLE_CYCLES);
     end else begin
-      $display("RESET-X FAIL: %0d checks found unknown control outputs", errors);
+      $display("RESET-X FAIL: %0d checks failed", errors);
     end
     $finish;
   end
