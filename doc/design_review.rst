@@ -159,10 +159,10 @@ Cases from the second reading
      - medium
      - The core reset is synchronized on assertion too: the SRAM enables are
        cleared on a clock edge one cycle before the logic is reset.
-     - bench runs ``resets`` and ``handshake``; the order of ``core_mem_off``
-       and the reset is not checked by the top-level bench. Gate-level
-       simulation and sign-off timing of the reset path come with the first
-       full pass.
+     - four-state reset check (a second core reset in mid-cycle: the SRAM
+       enables go off one cycle before the reset reaches the logic); bench runs
+       ``resets`` and ``handshake``. Gate-level simulation and sign-off timing
+       of the reset path come with the first full pass.
    * - C6
      - A core reset after ``reg_ack`` rose, with ``reg_req`` still high, looks
        like a new request and repeats the access.
