@@ -11,6 +11,7 @@ export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 export RC_SCRIPT := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
 # Liberty by corner, SRAM views last
 CELL_LIB_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -30,3 +31,10 @@ IMAGE_TOOL := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash 
 
 # The constraints source the sign-off helper for port budgets.
 export SDC_HELPERS := /opt/signoff
+
+# Stream and merge of the final layout
+PYTHON := /opt/eda/bin/python
+STREAM_TOOL := klayout -zz
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
