@@ -9,7 +9,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-.PHONY: all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow cts route final gds clean-% FORCE
+PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf
+.PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds cts route final gds clean-% FORCE
 
 all: place
 
@@ -177,11 +178,154 @@ ci-flow: place
 	$(MAKE) early
 
 # LATER STAGES
-# Clock tree, routing, the final database and GDS follow as 5_cts, 6_route,
-# 7_final and the stream; until then their targets stop with an error.
-cts route final gds:
-	@echo "make $@: the $@ stage is not in the flow yet; the flow ends at placement (make place)" >&2
-	@exit 1
+# Settings of the stages after placement are kept apart, so that trying them
+# does not place the level again.
+fast_libs = $(CELL_LIB_fast) $(SRAM_LIBS_fast) $(MACRO_LIB_FAST_$(1))
+MACRO_LIB_FAST_xpic_beam :=
+MACRO_LIB_FAST_xpic_top := $(VIEWS)/$(PARTITION)_fast.lib
+shift_sdc = constraints/$(1)_shift.sdc
+late_env = $(stage_env) ROUTE_CFG=flow/$*.route.cfg.tcl FAST_LIBS="$(call fast_libs,$*)" SHIFT_SDC=$(call shift_sdc,$*)
+LATE_INPUTS = flow/timing.tcl flow/$$*.cfg.tcl flow/$$*.route.cfg.tcl $$(call sdc,$$*) $$(call shift_sdc,$$*)
+
+# 5 SCAN CHAINS AND CLOCK TREES
+build/%/5_cts.stamp: flow/cts.tcl flow/scan_stitch.tcl $(LATE_INPUTS) build/%/4_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(call libs,$*) $(call fast_libs,$*))
+
+build/%/5_cts.odb: build/%/5_cts.stamp
+	@echo "scan chains and clock trees of $*"
+	@$(late_env) IN=build/$*/4_place.odb OUT=build/$*/5_cts \
+	  $(PNR_TOOL) flow/cts.tcl > build/$*/5_cts.log 2>&1 || { tail -30 build/$*/5_cts.log; exit 1; }
+	@touch build/$*/5_cts.odb build/$*/5_cts.def
+	@grep -E '^(scan chain|lane tree|wns|tns|hold)' build/$*/5_cts.log || true
+
+# 6 GLOBAL ROUTE
+# The stage fails on overflow, after writing its congestion report and map.
+build/%/6_grt.stamp: flow/global_route.tcl flow/congestion.tcl $(LATE_INPUTS) build/%/5_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(call libs,$*) $(call fast_libs,$*))
+
+build/%/6_grt.odb: build/%/6_grt.stamp
+	@echo "global route of $*"
+	@$(late_env) IN=build/$*/5_cts.odb OUT=build/$*/6_grt \
+	  $(PNR_TOOL) flow/global_route.tcl > build/$*/6_grt.log 2>&1 || { tail -30 build/$*/6_grt.log; exit 1; }
+	@touch build/$*/6_grt.odb build/$*/6_grt.def
+	@grep -E '^(overflow|antenna|before repair|wns|tns|hold)' build/$*/6_grt.log || true
+
+# 6 DETAILED ROUTE
+build/%/6_route.stamp: flow/route.tcl $(LATE_INPUTS) build/%/6_grt.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(call libs,$*) $(call fast_libs,$*))
+
+build/%/6_route.odb: build/%/6_route.stamp
+	@echo "detailed route of $*"
+	@$(late_env) IN=build/$*/6_grt.odb OUT=build/$*/6_route \
+	  $(PNR_TOOL) flow/route.tcl > build/$*/6_route.log 2>&1 || { tail -30 build/$*/6_route.log; exit 1; }
+	@touch build/$*/6_route.odb build/$*/6_route.def
+	@grep -E '^(router violations|antenna|wns|tns|hold)' build/$*/6_route.log || true
+
+# 7 FINAL DATABASE
+build/%/final.stamp: flow/final.tcl $(LATE_INPUTS) build/%/6_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(call libs,$*) $(call fast_libs,$*))
+
+build/%/final.odb: build/%/final.stamp
+	@echo "final database of $*"
+	@$(late_env) IN=build/$*/6_route.odb OUT=build/$*/final \
+	  $(PNR_TOOL) flow/final.tcl > build/$*/final.log 2>&1 || { tail -30 build/$*/final.log; exit 1; }
+	@touch build/$*/final.odb build/$*/final.def build/$*/final.v build/$*/final.spef
+	@grep -E '^(fill|wns|tns|hold|utilization)' build/$*/final.log || true
+
+# The netlist and parasitics are written with the final database.
+build/%/final.v: build/%/final.odb
+	@test -f $@ || { echo "$@ is missing; remove $< to write it again" >&2; exit 1; }
+
+build/%/final.spef: build/%/final.odb
+	@test -f $@ || { echo "$@ is missing; remove $< to write it again" >&2; exit 1; }
+
+# GDS
+# The cells' and SRAMs' layouts are merged into the final DEF. The layout
+# technology names its LEFs relative to the DEF's folder.
+build/%/klayout.lyt: $(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$$*)
+	@mkdir -p $(@D)
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*) --reference-dir $(@D) --map-files $(PLATFORM)/sg13g2.map
+
+build/%/final.gds: build/%/final.def build/%/klayout.lyt
+	@echo "stream of $*"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_TOOL) -rd design_name=$* -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=build/$*/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/final_gds.log 2>&1 || { tail -30 build/$*/final_gds.log; exit 1; }
+	@touch $@
+
+# PICTURES OF THE LATER STAGES
+build/%/6_grt.png.stamp: flow/picture.tcl build/%/6_grt.def FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(IMAGE_TOOL))
+
+build/%/6_grt.png: build/%/6_grt.png.stamp
+	@DEF=build/$*/6_grt.def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(IMAGE_TOOL) flow/picture.tcl > build/$*/6_grt.png.log 2>&1 || { tail -20 build/$*/6_grt.png.log; exit 1; }
+	@touch $@
+	@echo "picture $@"
+
+build/%/final.png.stamp: flow/picture.tcl build/%/final.def FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(IMAGE_TOOL))
+
+build/%/final.png: build/%/final.png.stamp
+	@DEF=build/$*/final.def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(IMAGE_TOOL) flow/picture.tcl > build/$*/final.png.log 2>&1 || { tail -20 build/$*/final.png.log; exit 1; }
+	@touch $@
+	@echo "picture $@"
+
+# FINAL VIEWS OF THE PARTITION
+# Written from the final database and its extracted wires, one corner a
+# session. The top still reads the placed abstract (ABSTRACT_STAGE).
+FINAL_VIEWS := build/$(PARTITION)/final_views
+FINAL_VIEW_FILES := $(FINAL_VIEWS)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(PARTITION)_$(corner).lib)
+
+$(FINAL_VIEWS)/views.stamp: flow/abstract.tcl flow/$(PARTITION).cfg.tcl $(VIEWS)/abstract.sdc build/$(PARTITION)/final.odb build/$(PARTITION)/final.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(CORNERS))
+
+define final_view_corner
+	@echo "final view of $(PARTITION), $(1) corner"
+	@DESIGN=$(PARTITION) CFG=flow/$(PARTITION).cfg.tcl SDC=$(VIEWS)/abstract.sdc CORNER=$(1) \
+	  LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" IN=build/$(PARTITION)/final.odb SPEF=build/$(PARTITION)/final.spef \
+	  OUT=$(FINAL_VIEWS)/$(PARTITION) \
+	  $(PNR_TOOL) flow/abstract.tcl > $(FINAL_VIEWS)/$(1).log 2>&1 || { tail -30 $(FINAL_VIEWS)/$(1).log; exit 1; }
+
+endef
+
+$(FINAL_VIEW_FILES) &: $(FINAL_VIEWS)/views.stamp
+	$(foreach corner,$(CORNERS),$(call final_view_corner,$(corner)))
+	@touch $(FINAL_VIEW_FILES)
+
+# PARTITION TARGETS
+beam-cts: build/$(PARTITION)/5_cts.odb
+beam-grt: build/$(PARTITION)/6_grt.odb build/$(PARTITION)/6_grt.png
+beam-route: build/$(PARTITION)/6_route.odb
+beam-final: build/$(PARTITION)/final.def build/$(PARTITION)/final.v build/$(PARTITION)/final.gds build/$(PARTITION)/final.png $(FINAL_VIEW_FILES)
+beam-gds: build/$(PARTITION)/final.gds
+cts: beam-cts
+route: beam-route
+final: beam-final
+gds: beam-gds
 
 clean-%:
 	rm -rf build/$*
+
+# PROJECT CHECKS
+# Sign-off's function group on the sources of each level, in folders of their own.
+check-function:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/beam_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_function
+
+check-unit:
+	tests/unit/run.sh
+
+check-reset-x:
+	tools/run_reset_x.sh
+
+check-mtbf:
+	python3 scripts/mtbf/measure.py
+	python3 scripts/mtbf/table.py build/mtbf/constants.json
+
+# The test command of the README: every check, with a closing count.
+check:
+	@scripts/check_all.sh check-function check-unit check-reset-x check-mtbf ci-flow

@@ -1,0 +1,39 @@
+source $::env(CFG)
+source $::env(ROUTE_CFG)
+source flow/timing.tcl
+
+read_db $::env(IN)
+read_constraints
+source $::env(RC_SCRIPT)
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ENTRY CHECK
+# Detailed routing takes most of the run, so it starts only from a global
+# route that has timing within reach.
+estimate_parasitics -global_routing
+set entry_wns [sta::worst_slack -max]
+set entry_hold [sta::worst_slack -min]
+puts [format "global route: wns %.3f ns, hold %.3f ns" $entry_wns $entry_hold]
+if { $entry_wns < $route_entry_wns || $entry_hold < $route_entry_hold } {
+  error "timing at global route is not within reach of routing"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
+set violations 0
+set report [open $::env(OUT)_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if { [string match "violation type*" [string trim $line]] } { incr violations }
+}
+close $report
+puts "router violations $violations"
+puts "antenna nets [check_antennas]"
+
+# The router's patches go with extraction, so the layout is written first.
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage

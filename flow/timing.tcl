@@ -1,0 +1,39 @@
+# CORNERS
+# Slow and fast are timed together, so that repair sees setup and hold at both.
+define_corners slow fast
+foreach lib $::env(LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+
+# MODES AFTER THE TREE
+# Port budgets count from the mean clock arrival once the tree is built, so
+# the constraints are read again then. The shift mode times the chains and
+# the crossings, which one tester clock turns into real hold checks, so hold
+# repair sees it at both corners too.
+proc read_constraints { } {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(SDC)
+
+  # The shift mode's scenes come first, so that its port budgets find the
+  # tree's arrivals.
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(LIBS)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+  read_sdc $::env(SHIFT_SDC)
+  set_mode func
+}
+
+proc report_stage { } {
+  foreach corner {slow fast shift_slow shift_fast} {
+    puts "== $corner"
+    report_checks -corner $corner -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -corner $corner -path_delay min -group_path_count 3 -digits 3
+  }
+  report_clock_latency -digits 3
+  report_clock_skew -digits 3
+  report_clock_skew -hold -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  report_design_area
+  puts [format "wns %.3f ns" [sta::worst_slack -max]]
+  puts [format "tns %.3f ns" [sta::total_negative_slack -max]]
+  puts [format "hold %.3f ns" [sta::worst_slack -min]]
+}
