@@ -219,7 +219,8 @@ pin flip-flop would cost its one-cycle lead over ``core_rst_n``.
    * - ``dw_fb_frame``, ``dw_fb_dwell``, ``dw_fb_use``
      - in
      - 16, 5, 1
-     - F, d(F), window may be used
+     - F, d(F), window may be used; read only in the cycle of
+       ``dw_fb_valid``
    * - ``dsk_level``
      - out
      - 5

@@ -327,7 +327,10 @@ of the next sample that it writes. The read side moves samples into the
 is full.
 
 The read side is in discard state after a reset of either domain and after a
-sample with the gap flag. In discard state it drops every sample until a
+sample with the gap flag. After ``fb_rst_n`` rises, the lane drops every
+sample launched before the fourth ``fb_clk`` rising edge and receives every
+sample launched after it. A sample that the lane wrote into its elastic buffer
+less than two ``core_clk`` cycles before ``fb_rst_n`` falls is dropped. In discard state it drops every sample until a
 header, and it reports a lane restart (``dsk_restart``) once on entering it.
 
 Deskew and window alignment

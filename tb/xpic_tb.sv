@@ -861,6 +861,8 @@ module xpic_tb;
   lane_item_t lane_queue [4][$];
   longint lane_sent [4];
   int lane_position [4];          // index of the last item each lane sent, -1 for its header
+  longint lane_edges [4];         // fb_clk rising edges seen by each lane
+  longint lane_start_edge [4];    // a lane sends nothing before this edge
 
   task automatic schedule_push(int serial);
     if (push_offset == 0)
@@ -899,7 +901,7 @@ module xpic_tb;
     for (int i = 1; i < 4; i++)
       if (lane_sent[i] < slowest)
         slowest = lane_sent[i];
-    if (lane_queue[g].size() == 0)
+    if (lane_queue[g].size() == 0 || lane_edges[g] < lane_start_edge[g])
       return 1'b0;
     if (lane_sent[g] - slowest >= lane_skew_limit)
       return 1'b0;
@@ -936,6 +938,7 @@ module xpic_tb;
       fb_data_l[g] = '0;
       forever begin
         @(posedge fb_clk_l[g]);
+        lane_edges[g]++;
         #(1.0 + $urandom_range(0, 3500) / 1000.0);
         send = lane_may_send(g);
         if (send) begin
@@ -1087,6 +1090,8 @@ module xpic_tb;
     for (int b = 0; b < BEAMS; b++) begin
       leak[b] = '0;
       lane_sent[b] = 0;
+      lane_edges[b] = 0;
+      lane_start_edge[b] = 0;
     end
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1297,6 +1302,10 @@ module xpic_tb;
     load_schedule(0, dwells, lengths);
     load_unity_lines(dwells, 16'hFFF0);
     adaptive_setup();
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_expect(beam_addr(b, 0), 32'h000000F1, 32'h00000041, "BEAM_CTRL read back");
+      reg_expect(beam_addr(b, 1), 32'h000FFFFF, 32'h00008000, "TARGET read back");
+    end
     leak[2] = cplx(26, 0);
     leak[3] = cplx(-18, 12);
     reg_write(16'h0002, 32'hFFF0);
@@ -1327,6 +1336,78 @@ module xpic_tb;
       end
     if (re(tap(tap_store[2][3], 1, 0)) >= 0)
       fail("beam 2 cross-polar tap did not move against the leakage");
+  endtask
+
+  // LANE RESET TIMING
+
+  logic [15:0] trial_skipped [BEAMS];
+
+  task automatic trial_begin();
+    logic [31:0] value;
+    drain_feedback();
+    clear_sticky();
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_addr(b, 4), value);
+      trial_skipped[b] = value[15:0];
+    end
+  endtask
+
+  // Two frames were sent on all lanes around a reset of lane g. If lane g kept the
+  // first header, both windows complete; if not, the other lanes fill their deskew
+  // buffers behind that header, lane g is reported unaligned and only the second
+  // frame completes.
+  task automatic trial_end(int g, bit kept, string what);
+    logic [31:0] value;
+    drain_feedback();
+    lane_start_edge[g] = 0;
+    // the model counts no window whose header comes this close to a reset
+    if (kept)
+      for (int b = 0; b < BEAMS; b++)
+        skipped[b]++;
+    reg_read(16'h0005, value);
+    if (value[8 + g] !== !kept)
+      fail($sformatf("lane %0d, %s: lane_unaligned %0d, expected %0d", g, what, value[8 + g], !kept));
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_addr(b, 4), value);
+      if (value[15:0] - trial_skipped[b] != 16'(kept ? 2 : 1))
+        fail($sformatf("lane %0d, %s: beam %0d completed %0d windows, expected %0d", g, what, b,
+                       value[15:0] - trial_skipped[b], kept ? 2 : 1));
+    end
+  endtask
+
+  // A header launched k edges after fb_rst_n rises. The release takes two edges and the
+  // core state two more to reach the write side, so the first sample taken is the one
+  // launched after the fourth edge.
+  task automatic lane_release_trial(int g, int k);
+    int first;
+    trial_begin();
+    lane_start_edge[g] = 64'h7FFFFFFFFFFFFFFF;
+    pulse_lane_reset(g, LANE_RESET_CYCLES);
+    lane_start_edge[g] = lane_edges[g] + k;
+    first = serial_now - 2;
+    push_feedback(first);
+    push_feedback(first + 1);
+    trial_end(g, k >= 4, $sformatf("header %0d edges after the release", k));
+  endtask
+
+  // A header launched two edges before the edge that fb_rst_n falls 7 ns after. It is
+  // written into the elastic buffer 7 ns before the reset, which clears it before its
+  // write pointer can cross to core_clk.
+  task automatic lane_assert_trial(int g);
+    int first;
+    longint header_edge;
+    trial_begin();
+    header_edge = lane_edges[g] + 2;
+    lane_start_edge[g] = header_edge;
+    first = serial_now - 2;
+    push_feedback(first);
+    push_feedback(first + 1);
+    do begin
+      @(posedge fb_clk_l[g]);
+      #0.5;
+    end while (lane_edges[g] < header_edge + 1);
+    pulse_lane_reset(g, LANE_RESET_CYCLES);
+    trial_end(g, 1'b0, "header two edges before the reset");
   endtask
 
   // RESETS IN TRAFFIC
@@ -1363,6 +1444,18 @@ module xpic_tb;
         fail($sformatf("lane %0d reset: no restart reported", g));
       check_counters($sformatf("after lane %0d reset", g));
     end
+
+    // lane reset timing, one lane at a time with the others idle
+    fb_on = 1'b0;
+    lane_idle_percent = 0;
+    for (int g = 0; g < 4; g++) begin
+      lane_assert_trial(g);
+      lane_release_trial(g, 3);
+      lane_release_trial(g, 4);
+    end
+    lane_idle_percent = 12;
+    check_counters("after lane releases");
+    fb_on = 1'b1;
 
     // core reset alone, register access right after it
     wait_mid_window();
@@ -1520,7 +1613,7 @@ module xpic_tb;
     int page1[$] = '{7, 11, 7, 25};
     int lengths1[$] = '{1, 1, 2, 1};
     int page0[$] = '{2, 19};
-    int lengths0[$] = '{3, 2};
+    int lengths0[$] = '{1025, 2};
     int used[$] = '{7, 11, 25, 2, 19};
     logic [15:0] switch_at;
     load_schedule(1, page1, lengths1);
@@ -1579,11 +1672,16 @@ module xpic_tb;
     enable(0, 1'b1);
     wait_frames(4);
     clear_sticky();
-    wait_frames(20);
+
+    // reset synchronizers bypassed for the second half, with every reset high
+    wait_frames(10);
+    test_mode = 1'b1;
+    wait_frames(10);
     for (int b = 0; b < BEAMS; b++)
       reg_expect(beam_addr(b, 2), 32'h7, 32'h0, $sformatf("BEAM_STATUS %0d at the full lane rate", b));
     reg_expect(16'h0005, 32'h1F00, 32'h0, "STATUS lanes at the full rate");
     check_counters("full lane rate");
+    test_mode = 1'b0;
 
     // outage of several round trips
     fb_on = 1'b0;
@@ -1598,6 +1696,10 @@ module xpic_tb;
     reg_read(beam_addr(1, 2), value);
     if (!value[0])
       fail("lane 1 restart not reported");
+
+    // silent transmit: every correlation is exactly zero, so only the main taps step
+    tx_zero_mode = 1'b1;
+    wait_frames(10);
     finish_feedback_checks("lanes", dwells);
   endtask
 
