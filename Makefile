@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
 PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf
-.PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds cts route final gds clean-% FORCE
+.PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
 
 all: place
 
@@ -22,16 +22,22 @@ RTL_xpic_top := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 sdc = $(firstword $(wildcard constraints/$(1)_func.sdc) build/sdc/$(1)_func.sdc)
 
 # PARTITION VIEWS
-# The top sees the partition by its abstract, taken from ABSTRACT_STAGE.
+# The placed abstract (ABSTRACT_STAGE) lets the top start before the
+# partition is routed. The top now reads the routed partition's final views.
 ABSTRACT_STAGE := 4_place
 VIEWS := build/$(PARTITION)/abstract
 VIEW_LEF := $(VIEWS)/$(PARTITION).lef
 VIEW_LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/$(PARTITION)_$(corner).lib)
+FINAL_VIEWS := build/$(PARTITION)/final_views
+FINAL_VIEW_LEF := $(FINAL_VIEWS)/$(PARTITION).lef
+FINAL_VIEW_FILES := $(FINAL_VIEW_LEF) $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(PARTITION)_$(corner).lib)
 
 MACRO_LEFS_xpic_beam := $(SRAM_LEFS)
-MACRO_LEFS_xpic_top := $(SRAM_LEFS) $(VIEW_LEF)
+MACRO_LEFS_xpic_top := $(SRAM_LEFS) $(FINAL_VIEW_LEF)
 MACRO_LIB_xpic_beam :=
-MACRO_LIB_xpic_top := $(VIEWS)/$(PARTITION)_slow.lib
+MACRO_LIB_xpic_top := $(FINAL_VIEWS)/$(PARTITION)_slow.lib
+MACRO_GDS_xpic_beam :=
+MACRO_GDS_xpic_top := build/$(PARTITION)/final.gds
 BLACKBOXES_xpic_beam :=
 BLACKBOXES_xpic_top :=
 
@@ -134,31 +140,22 @@ $(VIEW_LEF) $(VIEW_LIBS) &: $(VIEWS)/abstract.stamp
 	$(foreach corner,$(CORNERS),$(call abstract_corner,$(corner)))
 	@touch $(VIEW_LEF) $(VIEW_LIBS)
 
-# The sign-off configuration names the views by the kit's corner names.
-SIGNOFF_VIEWS := build/$(PARTITION)/$(PARTITION).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/$(PARTITION)/$(PARTITION)_$(corner).lib)
-
-$(SIGNOFF_VIEWS) &: $(VIEW_LEF) $(VIEW_LIBS)
-	cp $(VIEW_LEF) build/$(PARTITION)/$(PARTITION).lef
-	cp $(VIEWS)/$(PARTITION)_slow.lib build/$(PARTITION)/$(PARTITION)_slow_1p08V_125C.lib
-	cp $(VIEWS)/$(PARTITION)_typ.lib build/$(PARTITION)/$(PARTITION)_typ_1p20V_25C.lib
-	cp $(VIEWS)/$(PARTITION)_fast.lib build/$(PARTITION)/$(PARTITION)_fast_1p32V_m40C.lib
-
 # LEVEL TARGETS
 beam-synth: build/$(PARTITION)/1_synth.v
 top-synth: build/$(TOP)/1_synth.v
 synth: beam-synth top-synth
 
-beam-place: build/$(PARTITION)/4_place.odb build/$(PARTITION)/4_place.png $(VIEW_LEF) $(VIEW_LIBS) $(SIGNOFF_VIEWS)
+beam-place: build/$(PARTITION)/4_place.odb build/$(PARTITION)/4_place.png $(VIEW_LEF) $(VIEW_LIBS)
 top-place: build/$(TOP)/4_place.odb build/$(TOP)/4_place.png
 place: beam-place top-place
 
-abstract: $(VIEW_LEF) $(VIEW_LIBS) $(SIGNOFF_VIEWS)
+abstract: $(VIEW_LEF) $(VIEW_LIBS)
 
 # FLOORPLAN CHECKS
 CHECK_LEFS_xpic_beam := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-CHECK_LEFS_xpic_top := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEW_LEF)
+CHECK_LEFS_xpic_top := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(FINAL_VIEW_LEF)
 
-check-floorplan: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def $(VIEW_LEF)
+check-floorplan: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def $(FINAL_VIEW_LEF)
 	@status=0; \
 	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --def build/$(level)/4_place.def \
 	  --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) || status=1; ) \
@@ -182,7 +179,7 @@ ci-flow: place
 # does not place the level again.
 fast_libs = $(CELL_LIB_fast) $(SRAM_LIBS_fast) $(MACRO_LIB_FAST_$(1))
 MACRO_LIB_FAST_xpic_beam :=
-MACRO_LIB_FAST_xpic_top := $(VIEWS)/$(PARTITION)_fast.lib
+MACRO_LIB_FAST_xpic_top := $(FINAL_VIEWS)/$(PARTITION)_fast.lib
 shift_sdc = constraints/$(1)_shift.sdc
 late_env = $(stage_env) ROUTE_CFG=flow/$*.route.cfg.tcl FAST_LIBS="$(call fast_libs,$*)" SHIFT_SDC=$(call shift_sdc,$*)
 LATE_INPUTS = flow/timing.tcl flow/$$*.cfg.tcl flow/$$*.route.cfg.tcl $$(call sdc,$$*) $$(call shift_sdc,$$*)
@@ -249,8 +246,9 @@ build/%/klayout.lyt: $(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$$*)
 
 build/%/final.gds: build/%/final.def build/%/klayout.lyt
 	@echo "stream of $*"
+	@for gds in $(MACRO_GDS_$*); do test -f $$gds || { echo "$$gds is missing; make beam-final writes it" >&2; exit 1; }; done
 	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_TOOL) -rd design_name=$* -rd in_def=$< \
-	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS) $(MACRO_GDS_$*)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=build/$*/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/final_gds.log 2>&1 || { tail -30 build/$*/final_gds.log; exit 1; }
 	@touch $@
@@ -276,10 +274,7 @@ build/%/final.png: build/%/final.png.stamp
 
 # FINAL VIEWS OF THE PARTITION
 # Written from the final database and its extracted wires, one corner a
-# session. The top still reads the placed abstract (ABSTRACT_STAGE).
-FINAL_VIEWS := build/$(PARTITION)/final_views
-FINAL_VIEW_FILES := $(FINAL_VIEWS)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(PARTITION)_$(corner).lib)
-
+# session.
 $(FINAL_VIEWS)/views.stamp: flow/abstract.tcl flow/$(PARTITION).cfg.tcl $(VIEWS)/abstract.sdc build/$(PARTITION)/final.odb build/$(PARTITION)/final.spef FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(CORNERS))
 
@@ -292,16 +287,30 @@ define final_view_corner
 
 endef
 
-$(FINAL_VIEW_FILES) &: $(FINAL_VIEWS)/views.stamp
+$(FINAL_VIEWS)/views.done: $(FINAL_VIEWS)/views.stamp
 	$(foreach corner,$(CORNERS),$(call final_view_corner,$(corner)))
-	@touch $(FINAL_VIEW_FILES)
+	@touch $(FINAL_VIEW_FILES) $@
+
+# The top takes the partition's views and GDS as released by beam-final, and
+# builds the views here only where they are missing. A change to a later
+# stage's script then does not route the partition again under a placed top.
+$(FINAL_VIEW_FILES) &:
+	@$(MAKE) --no-print-directory $(FINAL_VIEWS)/views.done
 
 # PARTITION TARGETS
 beam-cts: build/$(PARTITION)/5_cts.odb
 beam-grt: build/$(PARTITION)/6_grt.odb build/$(PARTITION)/6_grt.png
 beam-route: build/$(PARTITION)/6_route.odb
-beam-final: build/$(PARTITION)/final.def build/$(PARTITION)/final.v build/$(PARTITION)/final.gds build/$(PARTITION)/final.png $(FINAL_VIEW_FILES)
+beam-final: build/$(PARTITION)/final.def build/$(PARTITION)/final.v build/$(PARTITION)/final.gds build/$(PARTITION)/final.png $(FINAL_VIEWS)/views.done
 beam-gds: build/$(PARTITION)/final.gds
+
+# TOP TARGETS
+top-cts: build/$(TOP)/5_cts.odb
+top-grt: build/$(TOP)/6_grt.odb build/$(TOP)/6_grt.png
+top-route: build/$(TOP)/6_route.odb
+top-final: build/$(TOP)/final.def build/$(TOP)/final.v build/$(TOP)/final.gds build/$(TOP)/final.png
+top-gds: build/$(TOP)/final.gds
+
 cts: beam-cts
 route: beam-route
 final: beam-final

@@ -31,6 +31,7 @@ proc in_macro { x y } {
 }
 
 set overflow 0
+set overflowed {}
 set fullest {}
 set pixels [dict create]
 set totals [dict create]
@@ -46,6 +47,7 @@ for { set column 0 } { $column < [llength $xs] } { incr column } {
       dict incr totals [$layer getName],usage [expr {int($usage)}]
       if { $usage > $capacity } {
         incr overflow [expr {int($usage - $capacity)}]
+        lappend overflowed [list [$layer getName] $column $row [expr {int($usage - $capacity)}]]
         set full 1
       }
       set sum_capacity [expr {$sum_capacity + $capacity}]
@@ -75,6 +77,11 @@ foreach layer $layers {
   puts $report [format "%-8s %10d %10d %7.1f%%" $name $capacity $usage [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}]]
 }
 puts $report "overflow $overflow tracks"
+foreach entry [lrange $overflowed 0 19] {
+  lassign $entry name column row tracks
+  puts $report [format "  %d over on %s at %.1f %.1f" $tracks $name \
+    [expr {double([lindex $xs $column]) / $dbu}] [expr {double([lindex $ys $row]) / $dbu}]]
+}
 puts $report "fullest gcells outside the macros (use over all layers, lower left corner in um):"
 foreach entry [lrange [lsort -real -decreasing -index 0 $fullest] 0 9] {
   lassign $entry use x y

@@ -26,16 +26,20 @@ if { $unconnected > 0 } {
 }
 
 # UTILIZATION
-# Cells (fill left out) and SRAMs over the core
+# Cells (fill left out) and SRAMs over the core. Hardened partitions are left
+# out with the strip that holds them and their channels, as at placement.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set cell_area 0.0
 set macro_area 0.0
 set fill_count 0
+set excluded_top [$core yMin]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if { [$master isBlock] } {
+  if { [$master getName] in $utilization_excludes } {
+    set excluded_top [expr {max($excluded_top, [[$inst getBBox] yMax] + round($macro_channel * $dbu))}]
+  } elseif { [$master isBlock] } {
     set macro_area [expr {$macro_area + $area}]
   } elseif { [$master isFiller] } {
     incr fill_count
@@ -43,7 +47,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set core_area [expr {double([$core dx]) * ([$core yMax] - $excluded_top) / $dbu / $dbu}]
 puts "fill cells $fill_count"
 puts [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]

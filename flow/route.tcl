@@ -20,13 +20,42 @@ if { $entry_wns < $route_entry_wns || $entry_hold < $route_entry_hold } {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
-set violations 0
-set report [open $::env(OUT)_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if { [string match "violation type*" [string trim $line]] } { incr violations }
+proc route_and_count { } {
+  detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
+  set violations 0
+  set report [open $::env(OUT)_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if { [string match "violation type*" [string trim $line]] } { incr violations }
+  }
+  close $report
+  return $violations
 }
-close $report
+set violations [route_and_count]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# REPAIR ON THE ROUTED WIRES
+# Long wires across the top can come out slower than the global routes
+# foretold. Such paths, and edges over the configuration's slew limit, are
+# repaired on the extracted wires, and only the nets that the repair touched
+# are routed again.
+if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [info exists repair_max_slew] } {
+  puts [format "routed, before repair: wns %.3f ns, tns %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  global_route -start_incremental
+  if { [info exists repair_max_slew] } {
+    set_mode shift
+    set_max_transition $repair_max_slew [current_design]
+    set_mode func
+    set_max_transition $repair_max_slew [current_design]
+  }
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  set violations [route_and_count]
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
 puts "router violations $violations"
 puts "antenna nets [check_antennas]"
 

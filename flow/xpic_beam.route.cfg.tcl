@@ -18,6 +18,7 @@ set scan_enable_fanout 8
 # of the specification's 0.8 ns.
 set cts_cluster_size 8
 set cts_max_skew 0.25
+set lane_clocks {fb_clk}
 set fb_insertion_aim 1.5
 set fb_insertion_limit 3.0
 set fb_skew_limit 0.5

@@ -24,9 +24,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "xpic_beam"
-lef = "build/xpic_beam/xpic_beam.lef"
+lef = "build/xpic_beam/final_views/xpic_beam.lef"
 gds = "build/xpic_beam/final.gds"
-lib = { slow_1p08V_125C = "build/xpic_beam/xpic_beam_slow_1p08V_125C.lib", typ_1p20V_25C = "build/xpic_beam/xpic_beam_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/xpic_beam/xpic_beam_fast_1p32V_m40C.lib" }
+lib = { slow_1p08V_125C = "build/xpic_beam/final_views/xpic_beam_slow.lib", typ_1p20V_25C = "build/xpic_beam/final_views/xpic_beam_typ.lib", fast_1p32V_m40C = "build/xpic_beam/final_views/xpic_beam_fast.lib" }
 
 # PORT BUDGETS
 [[timing.port]]

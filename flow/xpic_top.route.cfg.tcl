@@ -1,0 +1,62 @@
+# SCAN CHAINS
+# Each entry: clock port, chains, number of the first chain. The partitions'
+# chains take scan_in and scan_out 0 to 23 through the RTL.
+set scan_chains {
+  {core_clk 4 24}
+  {cfg_clk 1 28}
+}
+set scan_limit 1000
+set scan_band 15.12
+set scan_no_end {*sync.stage_1*}
+set scan_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# CLOCK TREE
+# The tree builder balances the partitions' core_clk pins against the
+# insertion in their timing models, so their registers land with the top's.
+# The lane clocks run from their ports on the south edge straight into the
+# partition above and get no tree.
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set lane_clocks {}
+
+# The cfg_clk tree reaches its registers at 0.6 ns against 1.9 ns for
+# core_clk's, which broke the test clock's port skew by 0.06 ns in the shift
+# mode. A delay cell at its root closes most of the gap.
+set clock_root_delays {cfg_clk sg13g2_dlygate4sd3_1}
+set block_clock_pins {core_clk fb_clk}
+set core_insertion_limit 5.9
+set core_skew_limit 0.8
+
+# TIMING REPAIR
+# The band's broadcast nets to the four partitions are long. Left at the
+# library's limit, their buffers drove edges of 0.9 ns, and sign-off's
+# extraction read such a path 0.4 ns slower than the flow's. The repair on
+# the routed wires holds every edge under 0.6 ns. Set from the tree on, the
+# same limit took the global route back into overflow.
+set repair_max_slew 0.6
+set setup_margin 0.05
+set hold_margin 0.1
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ROUTING
+# The north band's buses run east to west on Metal3 and Metal5. With the
+# placement's reserve (0.5 on Metal3) the global route overflowed by 1,208
+# tracks under the SRAMs' pin edges, every one on a free track, so the
+# router keeps less in reserve here.
+set layer_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+# The router's antenna check does not see the wires inside the partitions,
+# so every net across a partition's edge gets a diode beside the partition's
+# input and beside each gate that a partition output drives.
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_blocks {xpic_beam}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Detailed routing starts only from a global route within this reach. The
+# co-beam multiplies read about 0.2 ns short on the global routes at the top,
+# where the estimate for the long band wires is pessimistic, so the gate
+# stands lower here and the extracted slack decides.
+set route_entry_wns -0.25
+set route_entry_hold -0.05
