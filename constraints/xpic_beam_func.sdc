@@ -66,9 +66,16 @@ set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks core_clk]
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fb_clk]
 
-# SCAN OUTPUTS
+# SCAN PORTS
+# Chains 0 to 4 shift on core_clk and chain 5 on fb_clk. In func the scan
+# inputs still reach the scan flops' test inputs, so they keep a budget like
+# the other partition inputs.
+set_input_delay {*}$core_outside -max 4.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core_outside -min 0.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_output_delay {*}$core_outside -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set lane_outside [at_mean_arrival fb_clk]
 set_output_delay {*}$lane_outside -max 4.5 [get_ports {scan_out[5]}]
 set_output_delay {*}$lane_outside -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay {*}$lane_outside -max 4.5 [get_ports {scan_in[5]}]
+set_input_delay {*}$lane_outside -min 0.1 [get_ports {scan_in[5]}]

@@ -548,7 +548,9 @@ window. The synchronized core reset drives the partitions' ``core_rst_n`` pins.
 With ``test_mode`` at 1 every reset synchronizer is bypassed and the port
 drives its domain directly.
 
-The clock of a domain must run while its reset is low. No port accepts a
+The core reset reaches the logic four ``core_clk`` cycles after
+``core_rst_n`` falls, and the outputs are not defined before that, also at
+power-up. The clock of a domain must run while its reset is low. No port accepts a
 transfer while the logic behind it is in reset: ``tx_ready`` and ``reg_ack`` are
 low and lane samples are dropped. Note that an access which the core made
 before its reset may still be acknowledged until the core's reset state has

@@ -35,7 +35,7 @@ modes = ["func"]
 input_ns = [0.1, 2.5]
 
 [[timing.port]]
-name = ["beam_in_*", "rb_*", "dw_*", "dsk_*", "scan_out*"]
+name = ["beam_in_*", "rb_*", "dw_*", "dsk_*", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.1, 4.5]
 output_ns = [0.0, 4.5]

@@ -732,7 +732,9 @@ module xpic_tb;
 
   // TRANSMIT DRIVE AND MONITOR
 
-  longint core_reset_grace_until = -1;
+  // The core reset reaches the logic four core_clk cycles after its port falls,
+  // because its assertion is synchronized; outputs are judged only after that.
+  longint core_reset_grace_until = 5;
   bit core_in_reset = 1'b1;
   logic [191:0] last_dac = '0;
   bit last_dac_known = 1'b0;
@@ -803,9 +805,9 @@ module xpic_tb;
 
   always @(posedge core_clk) begin
     expect_t item;
-    if (core_in_reset && cycle > core_reset_grace_until) begin
+    if (core_in_reset) begin
       expected.delete();
-      if (dac_valid === 1'b1)
+      if (dac_valid === 1'b1 && cycle > core_reset_grace_until)
         fail("dac_valid while the core is in reset");
     end else if (dac_valid === 1'b1) begin
       if (expected.size() == 0) begin
