@@ -699,7 +699,8 @@ Clock structure
   after each ``fb_clk`` edge, so each half is captured by the opposite edge
   10 ns later. Setup then has more than 4 ns at both corners, and hold binds at
   the slow corner: the data path must be longer than the lane tree's insertion
-  less about 0.9 ns. The capture flip-flops sit at the pins, and each lane input
-  gets delay cells sized for hold at the slow corner.
+  less about 0.9 ns. The capture flip-flops sit at the pins, and a lane input gets
+  delay cells only where hold at the slow corner needs them. With the lane
+  tree at 0.5 ns none do, and the setup margin stays above 4 ns.
 - Every Gray pointer bus has at most 1.0 ns of skew between its bits and at
   most 5.0 ns from launch to the first synchronizer stage, at both corners.
