@@ -768,14 +768,14 @@ module xpic_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (tx_valid && tx_ready) begin
+    // Before the core reset has reached the logic, tx_ready is not defined.
+    if (tx_valid && tx_ready && cycle > core_reset_grace_until) begin
       transfers_total++;
       if (measure_gap && last_transfer_cycle >= 0 && cycle - last_transfer_cycle > max_transfer_gap)
         max_transfer_gap = cycle - last_transfer_cycle;
       last_transfer_cycle = cycle;
       if (core_in_reset || !core_rst_n) begin
-        if (cycle > core_reset_grace_until)
-          fail("transfer while the core is in reset");
+        fail("transfer while the core is in reset");
       end else if (!running) begin
         fail("transfer while transmit is not enabled");
       end else begin
