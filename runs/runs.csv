@@ -17,3 +17,4 @@ top_route_1,xpic_top,6_grt,0.174,0.000,0.034,0,,581151,8a72d17,global routes; -0
 top_route_1,xpic_top,6_route,0.089,0.000,0.097,0,0,596703,8a72d17,extracted; repair on routed wires from -0.037; router violations 0
 top_route_1,xpic_top,final,0.089,0.000,0.097,0,0,596703,8a72d17,extracted; 32945 fill cells; utilization 62.5%; partitions' GDS merged
 top_route_1,xpic_top,sign-off slack,0.177,0.000,0.129,0,,596703,8a72d17,signoff slack electrical clocks PASS on final.def
+signoff_beam_1,xpic_beam,sign-off whole run,0.562,0.000,0.045,0,0,690563,8a72d17,26 checks pass; gatesim constrained and record fail; gatesim passes from a90192e
