@@ -11,10 +11,10 @@ partition_route_1,xpic_beam,6_grt,0.502,0.000,0.098,0,,690562,8a72d17,global rou
 partition_route_1,xpic_beam,6_route,0.520,0.000,0.067,0,0,690562,8a72d17,extracted; router violations 0
 partition_route_1,xpic_beam,final,0.520,0.000,0.067,0,0,690563,8a72d17,extracted; 39048 fill cells; utilization 61.5%; signoff drc lvs routing antenna crossings PASS
 partition_route_1,xpic_beam,sign-off slack,0.562,0.000,0.045,0,,690563,8a72d17,signoff slack electrical clocks PASS on final.def
-top_route_1,xpic_top,placement,0.275,0.000,,,,556321,8a72d17,flow not yet committed; final views of the partition; utilization 58.3%
-top_route_1,xpic_top,5_cts,0.211,0.000,0.100,,,570223,8a72d17,worst of func and shift at slow and fast; placement parasitics; chains 24 to 28
-top_route_1,xpic_top,6_grt,0.174,0.000,0.034,0,,581151,8a72d17,global routes; -0.246 and hold -0.010 before repair; 1322 partition diodes
-top_route_1,xpic_top,6_route,0.089,0.000,0.097,0,0,596703,8a72d17,extracted; repair on routed wires from -0.037; router violations 0
-top_route_1,xpic_top,final,0.089,0.000,0.097,0,0,596703,8a72d17,extracted; 32945 fill cells; utilization 62.5%; partitions' GDS merged
-top_route_1,xpic_top,sign-off slack,0.177,0.000,0.129,0,,596703,8a72d17,signoff slack electrical clocks PASS on final.def
+top_route_1,xpic_top,placement,0.275,0.000,,,,556321,cbea20e,final views of the partition; utilization 58.3%
+top_route_1,xpic_top,5_cts,0.211,0.000,0.100,,,570223,cbea20e,worst of func and shift at slow and fast; placement parasitics; chains 24 to 28
+top_route_1,xpic_top,6_grt,0.174,0.000,0.034,0,,581151,cbea20e,global routes; -0.246 and hold -0.010 before repair; 1322 partition diodes
+top_route_1,xpic_top,6_route,0.089,0.000,0.097,0,0,596703,cbea20e,extracted; repair on routed wires from -0.037; router violations 0
+top_route_1,xpic_top,final,0.089,0.000,0.097,0,0,596703,cbea20e,extracted; 32945 fill cells; utilization 62.5%; partitions' GDS merged
+top_route_1,xpic_top,sign-off slack,0.177,0.000,0.129,0,,596703,cbea20e,signoff slack electrical clocks PASS on final.def
 signoff_beam_1,xpic_beam,sign-off whole run,0.562,0.000,0.045,0,0,690563,8a72d17,26 checks pass; gatesim constrained and record fail; gatesim passes from a90192e
