@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf
+PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray signoff
 .PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
 
 all: place
@@ -168,11 +168,16 @@ early: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/4_place.def --out build/early/top
 
 # CI
-# Both levels through placement, their pictures and checks, and the early
-# sign-off of each; make stops at the first failure.
-ci-flow: place
+# Both levels through detailed routing to their final databases, the
+# floorplan, early sign-off and route checks of each, then the proofs and
+# simulations on the last netlists; make stops at the first failure.
+ci-flow: beam-final top-final
 	$(MAKE) check-floorplan
 	$(MAKE) early
+	$(MAKE) check-route
+	$(MAKE) check-eq
+	$(MAKE) check-scan
+	$(MAKE) check-gray
 
 # LATER STAGES
 # Settings of the stages after placement are kept apart, so that trying them
@@ -217,6 +222,24 @@ build/%/6_route.odb: build/%/6_route.stamp
 	  $(PNR_TOOL) flow/route.tcl > build/$*/6_route.log 2>&1 || { tail -30 build/$*/6_route.log; exit 1; }
 	@touch build/$*/6_route.odb build/$*/6_route.def
 	@grep -E '^(router violations|antenna|wns|tns|hold)' build/$*/6_route.log || true
+
+# ROUTE CHECK
+# The routed database of each level against its constraints, macros,
+# supplies, routes and slack. It changes nothing, so it runs on every call.
+check-route: build/$(PARTITION)/6_route.odb build/$(TOP)/6_route.odb
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "route check of $$level"; \
+	  $(MAKE) --no-print-directory -s route-check-$$level || status=1; \
+	done; \
+	exit $$status
+
+route-check-%:
+	@DESIGN=$* CFG=flow/$*.cfg.tcl SDC=$(call sdc,$*) LIBS="$(call libs,$*)" FAST_LIBS="$(call fast_libs,$*)" \
+	  SHIFT_SDC=$(call shift_sdc,$*) IN=build/$*/6_route.odb LOG=build/$*/6_route.log DRC=build/$*/6_route_drc.rpt \
+	  PENDING=signoff/pending $(PNR_TOOL) flow/route_check.tcl > build/$*/route_check.log 2>&1 \
+	  || { grep -E '^(FAULT|Error|ERROR)' build/$*/route_check.log | tail -30; exit 1; }
+	@grep -E '^(route check|routed slack)' build/$*/route_check.log
 
 # 7 FINAL DATABASE
 build/%/final.stamp: flow/final.tcl $(LATE_INPUTS) build/%/6_route.odb FORCE
@@ -334,6 +357,41 @@ check-reset-x:
 check-mtbf:
 	python3 scripts/mtbf/measure.py
 	python3 scripts/mtbf/table.py build/mtbf/constants.json
+
+# Equivalence of each level's final netlist with its RTL
+check-eq:
+	tools/run_eqcheck.sh
+
+# Scan shift through every chain of the final netlists, both levels
+check-scan:
+	tools/run_scan_shift.sh
+
+# GRAY BUSES
+# Every Gray pointer bus of the routed partition, one corner a session,
+# merged into the table of doc/gray_buses.rst.
+GRAY_CORNERS := slow fast
+
+define gray_corner
+	@echo "Gray buses of $(PARTITION), $(1) corner"
+	@CORNER=$(1) LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" IN=build/$(PARTITION)/final.odb \
+	  SPEF=build/$(PARTITION)/final.spef SDC=$(call sdc,$(PARTITION)) OUT=build/gray/$(1).csv \
+	  $(PNR_TOOL) flow/gray_table.tcl > build/gray/$(1).log 2>&1 || { tail -30 build/gray/$(1).log; exit 1; }
+
+endef
+
+check-gray:
+	@rm -rf build/gray
+	@mkdir -p build/gray
+	$(foreach corner,$(GRAY_CORNERS),$(call gray_corner,$(corner)))
+	python3 scripts/gray/table.py build/gray doc/gray_buses.rst
+
+# SIGN-OFF
+# Every level from this checkout to GDS, the whole sign-off of each level in
+# turn, and the project's own checks on the same databases. Outside CI.
+signoff: beam-final beam-gds top-final top-gds
+	signoff run signoff/$(PARTITION).toml -j 8
+	signoff run signoff/$(TOP).toml -j 8
+	@scripts/check_all.sh check-route check-eq check-scan check-gray check-reset-x check-mtbf check-unit
 
 # The test command of the README: every check, with a closing count.
 check:

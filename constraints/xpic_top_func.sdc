@@ -66,7 +66,13 @@ foreach lane {0 1 2 3} {
 # Every reset port is asynchronous and meets only a synchronizer in its own
 # domain (the lane resets inside the partitions), so it is bounded rather
 # than timed to an edge.
+# Each port counts from its own clock, so that the bound has a start.
 set reset_ports [get_ports {core_rst_n cfg_rst_n fb_rst_n0 fb_rst_n1 fb_rst_n2 fb_rst_n3}]
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
+foreach lane {0 1 2 3} {
+  set_input_delay -clock fb_clk$lane 0.0 [get_ports fb_rst_n$lane]
+}
 set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

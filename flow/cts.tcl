@@ -18,6 +18,9 @@ set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
 detailed_placement
 check_placement
 
+# The chains' new buffers join the supply nets.
+global_connect
+
 # ROOT DELAYS
 # A clock whose own tree is far shorter than core_clk's can start behind a
 # delay cell, so that in the shift mode, where one tester clock drives every

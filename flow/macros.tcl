@@ -71,6 +71,19 @@ foreach strip $macro_strips {
 
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+    # The placer rounds the origin up to its grid, which can push a macro
+    # flush with the core's east or north edge just past it.
+    set box [$inst getBBox]
+    set over_x [expr {max([$box xMax] - [$core xMax], 0)}]
+    set over_y [expr {max([$box yMax] - [$core yMax], 0)}]
+    if { $over_x > 0 || $over_y > 0 } {
+      set pitch [[[lindex [$block getRows] 0] getSite] getWidth]
+      set step_x [expr {int(ceil(double($over_x) / $pitch)) * $pitch}]
+      set step_y [expr {int(ceil(double($over_y) / $pitch)) * $pitch}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[$box xMin] - $step_x}] [expr {[$box yMin] - $step_y}]
+    }
     $inst setPlacementStatus FIRM
 
     # keep-out: the halo toward the logic, a narrow band on the pin side
