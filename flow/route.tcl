@@ -37,7 +37,8 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # Long wires across the top can come out slower than the global routes
 # foretold. Such paths, and edges over the configuration's slew limit, are
 # repaired on the extracted wires, and only the nets that the repair touched
-# are routed again.
+# are routed again. The repair keeps the tree stage's setup margin, because
+# routing the touched nets again takes some of it back.
 if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [info exists repair_max_slew] } {
   puts [format "routed, before repair: wns %.3f ns, tns %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -49,7 +50,7 @@ if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [info exists 
     set_max_transition $repair_max_slew [current_design]
   }
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
