@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray signoff
+PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat signoff
 .PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
 
 all: place
@@ -178,6 +178,7 @@ ci-flow: beam-final top-final
 	$(MAKE) check-eq
 	$(MAKE) check-scan
 	$(MAKE) check-gray
+	$(MAKE) check-flat
 
 # LATER STAGES
 # Settings of the stages after placement are kept apart, so that trying them
@@ -385,13 +386,36 @@ check-gray:
 	$(foreach corner,$(GRAY_CORNERS),$(call gray_corner,$(corner)))
 	python3 scripts/gray/table.py build/gray doc/gray_buses.rst
 
+# FLAT TIMING
+# The whole chip from the routed netlists and parasitics of both levels, with
+# each partition instance annotated from the partition's own SPEF. One mode
+# and corner a session, since several loaded corners mix their latencies.
+FLAT := build/flat
+FLAT_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.spef)
+
+define flat_session
+	@echo "flat timing, mode $(1), $(2) corner"
+	@DESIGN=$(TOP) PARTITION=$(PARTITION) MODE=$(1) CORNER=$(2) SDC=constraints/$(TOP)_$(1).sdc \
+	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/final.spef \
+	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/final.spef \
+	  LIBS="$(CELL_LIB_$(2)) $(SRAM_LIBS_$(2))" REPORT=$(FLAT)/$(1)_$(2).rpt SUMMARY=$(FLAT)/summary.csv \
+	  $(PNR_TOOL) flow/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || { tail -30 $(FLAT)/$(1)_$(2).log; exit 1; }
+
+endef
+
+check-flat: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/summary.csv
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,$(mode),$(corner))))
+	@python3 scripts/timing/flat_judge.py $(FLAT)/summary.csv
+
 # SIGN-OFF
 # Every level from this checkout to GDS, the whole sign-off of each level in
 # turn, and the project's own checks on the same databases. Outside CI.
 signoff: beam-final beam-gds top-final top-gds
 	signoff run signoff/$(PARTITION).toml -j 8
 	signoff run signoff/$(TOP).toml -j 8
-	@scripts/check_all.sh check-route check-eq check-scan check-gray check-reset-x check-mtbf check-unit
+	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-reset-x check-mtbf check-unit
 
 # The test command of the README: every check, with a closing count.
 check:
