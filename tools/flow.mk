@@ -29,6 +29,10 @@ SYNTH_TOOL := gatesyn tools/synth.tcl
 PNR_TOOL := laypnr -threads $(THREADS) -no_splash -no_init -exit
 IMAGE_TOOL := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -no_init -exit
 
+# Settings that only the place-and-route tool knows, read after the
+# constraints in every stage from the tree on
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # The constraints source the sign-off helper for port budgets.
 export SDC_HELPERS := /opt/signoff
 
