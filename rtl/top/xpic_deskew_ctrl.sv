@@ -1,8 +1,9 @@
 // Deskew controller that aligns the four feedback lanes on a common frame header and releases them together.
 module xpic_deskew_ctrl #(
   // Pops issued but not yet seen in the reported levels: the output register,
-  // the partition input register and the lane's level register.
-  parameter int IN_FLIGHT = 3
+  // the partition input register, the lane's level register and the input
+  // register here.
+  parameter int IN_FLIGHT = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +27,31 @@ module xpic_deskew_ctrl #(
 
   localparam int SETTLE = IN_FLIGHT + 2;
 
+  // INPUT REGISTERS
+  // The lanes' reports come from the partitions' pins across the band, so
+  // they are registered before any comparison.
+  logic [19:0] level_q;
+  logic [3:0]  head_header_q;
+  logic [63:0] head_frame_q;
+  logic [3:0]  popped_header_q;
+  logic [3:0]  restart_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_q         <= '0;
+      head_header_q   <= '0;
+      head_frame_q    <= '0;
+      popped_header_q <= '0;
+      restart_q       <= '0;
+    end else begin
+      level_q         <= level;
+      head_header_q   <= head_header;
+      head_frame_q    <= head_frame;
+      popped_header_q <= popped_header;
+      restart_q       <= restart;
+    end
+  end
+
   logic [IN_FLIGHT-1:0] pop_pipe;
   logic [2:0]           in_flight;
   logic                 room;
@@ -43,7 +69,7 @@ module xpic_deskew_ctrl #(
   always_comb begin
     room = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
-      if (level[5*lane +: 5] <= {2'b00, in_flight}) begin
+      if (level_q[5*lane +: 5] <= {2'b00, in_flight}) begin
         room = 1'b0;
       end
     end
@@ -73,26 +99,26 @@ module xpic_deskew_ctrl #(
         older[i] <= '0;
       end
     end else begin
-      compare_valid  <= ~run & (settle == 4'd0) & (restart == 4'd0);
-      all_header     <= &head_header;
-      frames_equal   <= (head_frame[31:16] == head_frame[15:0])
-                      & (head_frame[47:32] == head_frame[15:0])
-                      & (head_frame[63:48] == head_frame[15:0]);
+      compare_valid  <= ~run & (settle == 4'd0) & (restart_q == 4'd0);
+      all_header     <= &head_header_q;
+      frames_equal   <= (head_frame_q[31:16] == head_frame_q[15:0])
+                      & (head_frame_q[47:32] == head_frame_q[15:0])
+                      & (head_frame_q[63:48] == head_frame_q[15:0]);
       full_waiting   <= 1'b0;
       others_drained <= 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
-        if (head_header[lane] && level[5*lane +: 5] == 5'd16) begin
+        if (head_header_q[lane] && level_q[5*lane +: 5] == 5'd16) begin
           full_waiting <= 1'b1;
         end
-        if (!head_header[lane] && level[5*lane +: 5] > 5'd1) begin
+        if (!head_header_q[lane] && level_q[5*lane +: 5] > 5'd1) begin
           others_drained <= 1'b0;
         end
       end
-      no_header <= ~head_header;
+      no_header <= ~head_header_q;
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
           logic [15:0] ahead;
-          ahead       = head_frame[16*j +: 16] - head_frame[16*i +: 16];
+          ahead       = head_frame_q[16*j +: 16] - head_frame_q[16*i +: 16];
           older[i][j] <= (ahead != 16'd0) & ~ahead[15];
         end
       end
@@ -128,13 +154,13 @@ module xpic_deskew_ctrl #(
     end
   end
 
-  assign act           = compare_valid & ~run & (settle == 4'd0) & (restart == 4'd0);
-  assign header_check  = run & (popped_header != 4'd0);
-  assign headers_agree = (popped_header == 4'hF)
-                       & (head_frame[31:16] == head_frame[15:0])
-                       & (head_frame[47:32] == head_frame[15:0])
-                       & (head_frame[63:48] == head_frame[15:0]);
-  assign leave_run     = run & ((restart != 4'd0) | (header_check & ~headers_agree));
+  assign act           = compare_valid & ~run & (settle == 4'd0) & (restart_q == 4'd0);
+  assign header_check  = run & (popped_header_q != 4'd0);
+  assign headers_agree = (popped_header_q == 4'hF)
+                       & (head_frame_q[31:16] == head_frame_q[15:0])
+                       & (head_frame_q[47:32] == head_frame_q[15:0])
+                       & (head_frame_q[63:48] == head_frame_q[15:0]);
+  assign leave_run     = run & ((restart_q != 4'd0) | (header_check & ~headers_agree));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,7 +189,7 @@ module xpic_deskew_ctrl #(
       if (run) begin
         if (header_check && headers_agree) begin
           fb_header_valid <= 1'b1;
-          fb_header_frame <= head_frame[15:0];
+          fb_header_frame <= head_frame_q[15:0];
         end
         if (header_check && !headers_agree) begin
           frame_mismatch <= 1'b1;
@@ -174,7 +200,7 @@ module xpic_deskew_ctrl #(
           abort_request <= 1'b1;
           settle <= 4'(SETTLE);
         end
-      end else if (restart != 4'd0) begin
+      end else if (restart_q != 4'd0) begin
         abort_request <= 1'b1;
         settle <= 4'(SETTLE);
       end else if (act) begin
