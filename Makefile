@@ -188,7 +188,7 @@ MACRO_LIB_FAST_xpic_beam :=
 MACRO_LIB_FAST_xpic_top := $(FINAL_VIEWS)/$(PARTITION)_fast.lib
 shift_sdc = constraints/$(1)_shift.sdc
 late_env = $(stage_env) ROUTE_CFG=flow/$*.route.cfg.tcl FAST_LIBS="$(call fast_libs,$*)" SHIFT_SDC=$(call shift_sdc,$*)
-LATE_INPUTS = flow/timing.tcl flow/$$*.cfg.tcl flow/$$*.route.cfg.tcl $$(call sdc,$$*) $$(call shift_sdc,$$*)
+LATE_INPUTS = flow/timing.tcl $(PNR_SETTINGS) flow/$$*.cfg.tcl flow/$$*.route.cfg.tcl $$(call sdc,$$*) $$(call shift_sdc,$$*)
 
 # 5 SCAN CHAINS AND CLOCK TREES
 build/%/5_cts.stamp: flow/cts.tcl flow/scan_stitch.tcl $(LATE_INPUTS) build/%/4_place.odb FORCE

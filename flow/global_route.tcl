@@ -61,6 +61,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers lengthen some setup paths again, which a second pass mends.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 

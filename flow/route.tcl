@@ -44,14 +44,19 @@ if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [info exists 
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
   global_route -start_incremental
   if { [info exists repair_max_slew] } {
-    set_mode shift
-    set_max_transition $repair_max_slew [current_design]
+    foreach mode {shift shift_fast} {
+      set_mode $mode
+      set_max_transition $repair_max_slew [current_design]
+    }
     set_mode func
     set_max_transition $repair_max_slew [current_design]
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+
+  # Hold buffers lengthen some setup paths again, which a second pass mends.
+  repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   global_route -end_incremental
   set violations [route_and_count]

@@ -24,7 +24,7 @@ foreach line [split [read $stage_log] "\n"] {
 close $stage_log
 if { $unmatched > 0 } { fault "$unmatched constraints match nothing" }
 
-foreach mode {func shift} {
+foreach mode {func shift shift_fast} {
   set_mode $mode
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks

@@ -14,12 +14,23 @@ proc read_constraints { } {
   read_sdc -mode func $::env(SDC)
 
   # The shift mode's scenes come first, so that its port budgets find the
-  # tree's arrivals.
-  set_mode shift
-  define_scene shift_slow -mode shift -liberty $::env(LIBS)
-  define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
-  read_sdc $::env(SHIFT_SDC)
+  # tree's arrivals. Each corner of it is a mode of its own, because a
+  # partition's core_clk pin is reached later than its fb_clk pin at the top
+  # by a different amount at each corner, and hold repair allows for that.
+  foreach { mode scene libs corner } [list shift shift_slow $::env(LIBS) slow shift_fast shift_fast $::env(FAST_LIBS) fast] {
+    set_mode $mode
+    define_scene $scene -mode $mode -liberty $libs
+    read_sdc $::env(SHIFT_SDC)
+    if { [info exists ::shift_core_clk_latency] } {
+      set_clock_latency -source [dict get $::shift_core_clk_latency $corner] [get_ports core_clk]
+    }
+  }
   set_mode func
+
+  # The tool's own repair settings, if the tools give any
+  if { [info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne "" } {
+    source $::env(PNR_SETTINGS)
+  }
 }
 
 proc report_stage { } {

@@ -1,19 +1,18 @@
 # FLOORPLAN
 # The core holds the routed cells and the three SRAMs at 66%. Synthesis gives
-# 401,000 um2 of logic. The first placement grew the logic by 1.17 (scan cells
-# and placement repair), and the tree and timing repair add another 17%, so the
-# routed logic is taken as 1.36 times synthesis (548,000 um2) against 1.3 in
-# the first estimate. With the SRAMs (192,000 um2) that needs 1,121,000 um2 of
-# core. Width and height are shared with the top die, which takes four
-# partitions in a row under its north band and must stay 2:1. The outline is a
-# whole number of sites (0.48 um) and rows (3.78 um), so that copies placed on
-# the top's grid keep their pins on its tracks.
-set die_width 842.88
-set die_height 1387.26
+# 401,000 um2 of logic, and the first routed partition (61.6% of a core of
+# 1,123,000 um2) grew it to 499,000 um2 with scan, tree and repair, 1.25 times
+# synthesis against the 1.36 first taken. With the SRAMs (192,000 um2) that
+# needs 1,047,000 um2 of core. Width and height are shared with the top die,
+# which takes four partitions in a row under its north band and must stay
+# 2:1. The outline is a whole number of sites (0.48 um) and rows (3.78 um), so
+# that copies placed on the top's grid keep their pins on its tracks.
+set die_width 814.56
+set die_height 1338.12
 set core_margin 10.0
 set site CoreSite
 set target_utilization 0.66
-set routed_area_factor 1.36
+set routed_area_factor 1.25
 
 # Metal1 to Metal5 tracks on the cell grid, not the technology LEF's pitches
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -28,6 +28,12 @@ set fb_skew_limit 0.5
 # need; delay cells are free from here on for the lane inputs.
 set setup_margin 0.05
 set hold_margin 0.1
+
+# In the shift mode the top's tree brings core_clk to this partition's pin
+# 0.57 to 0.69 ns after fb_clk at the slow corner and about 0.26 ns after it
+# at the fast one, since the lane clock comes straight from its port. Flat
+# timing showed lane-to-core hold 0.05 ns short at the fast corner without it.
+set shift_core_clk_latency {slow 0.70 fast 0.30}
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ROUTING

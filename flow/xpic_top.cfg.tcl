@@ -1,14 +1,13 @@
 # FLOORPLAN
-# A 2:1 die under 7 mm2: four partitions of 842.88 um with 40 um channels and
-# 40 um margins west, east and south give 3572.16 um, and a height of 1786.08 um
-# (6.38 mm2). The north band above the partitions' channel is 273 um high. The
-# first placement grew the top's logic by 1.29 over synthesis, and the tree and
-# timing repair add another 17%, which puts the band's 955,000 um2 at 66% with
-# the two SRAMs. The core margin snaps to 39.84 um across (sites) and 41.58 um
-# up (rows), and the channel is 84 tracks, so every partition's origin lies on
-# the top's tracks.
-set die_width 3572.16
-set die_height 1786.08
+# A 2:1 die under 7 mm2: four partitions of 814.56 um with 40 um channels and
+# 40 um margins west, east and south give 3458.88 um, and a height of 1729.44 um
+# (5.98 mm2). The north band above the partitions' channel is 266 um high. The
+# first routed top put its own cells at 456,000 um2, which with the two SRAMs
+# fills the band's 898,000 um2 to about 66%. The core margin snaps to 39.84 um
+# across (sites) and 41.58 um up (rows), and the channel is 84 tracks, so every
+# partition's origin lies on the top's tracks.
+set die_width 3458.88
+set die_height 1729.44
 set core_margin 39.8
 set site CoreSite
 set target_utilization 0.66
@@ -89,13 +88,18 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set place_density 0.6
 
 # The co-beam stage, with its operand and weight registers, stays in the east
-# half of the band with the DAC output and the weight store's logic. Left
+# end of the band with the DAC output and the weight store's logic. Left
 # free, its operand registers follow the partition pins along the band and
 # the wire to the multipliers lands inside the multiply cycle. The region's
-# registers and the gates between them take 251,000 um2, which the east half
-# holds at 68% beside the weight store and its halo.
+# registers and the gates between them take 251,000 um2. The band runs from
+# one channel above the partitions to the core's top row, and the region
+# reaches 120 um west of the middle, which holds them at about 68% beside
+# the weight store and its halo.
+set partition_height 1338.12
+set band_bottom [expr {41.58 + $partition_height + $macro_channel}]
+set core_top [expr {41.58 + floor(($die_height - $core_margin - 41.58) / 3.78) * 3.78}]
 set placement_regions [list \
-  [list east_end {u_cobeam.* u_dac_out.* u_weight_store.*} [expr {$die_width / 2.0}] 1469.16 [expr {$die_width - 39.84}] 1742.58] \
+  [list east_end {u_cobeam.* u_dac_out.* u_weight_store.*} [expr {$die_width / 2.0 - 120.0}] $band_bottom [expr {$die_width - 39.84}] $core_top] \
 ]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 

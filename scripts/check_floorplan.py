@@ -8,9 +8,9 @@ import tomllib
 from pathlib import Path
 
 # Utilization is specified on the routed database. The tree and timing repair
-# add about 17% to the placed cell area, so a placed level is held to the
-# target less that growth, within 5 points.
-ROUTED_GROWTH = 1.17
+# added 4 to 8% to the placed cell area in the first routed builds, so a placed
+# level is held to the target less that growth, within 5 points.
+ROUTED_GROWTH = 1.06
 PLACED_BAND = 0.05
 
 PIN_SIDES = {
