@@ -18,3 +18,13 @@ top_route_1,xpic_top,6_route,0.089,0.000,0.097,0,0,596703,cbea20e,extracted; rep
 top_route_1,xpic_top,final,0.089,0.000,0.097,0,0,596703,cbea20e,extracted; 32945 fill cells; utilization 62.5%; partitions' GDS merged
 top_route_1,xpic_top,sign-off slack,0.177,0.000,0.129,0,,596703,cbea20e,signoff slack electrical clocks PASS on final.def
 signoff_beam_1,xpic_beam,sign-off whole run,0.562,0.000,0.045,0,0,690563,8a72d17,26 checks pass; gatesim constrained and record fail; gatesim passes from a90192e
+route_check_1,xpic_top,6_route,-0.004,-0.007,0.123,0,0,,b4a7594,route check: slack fault; co-beam product path
+route_check_1,xpic_top,6_route,0.046,0.000,0.106,0,0,598729,b713390,setup margin kept at route repair; route check clean
+top_pass1,xpic_top,sign-off slack,-0.074,,,,,,b713390,deskew compare after partition pin; rtl check unpaired arrays; lvs needs partition run
+flat_timing_1,flat,final,0.089,0.000,-0.050,,,,b713390,shift hold at fast corner on 56 lane-to-core endpoints; builds of partition_route_1 and top_route_1
+floorplan_2,xpic_beam,final,0.552,0.000,0.049,0,0,691524,6a9f2d0,trial 1: outline 814.56 x 1338.12; utilization 66.2%
+floorplan_2,xpic_top,final,-0.069,-0.212,0.115,0,0,594449,6a9f2d0,trial 1: die 3458.88 x 1729.44; utilization 66.2%; co-beam product path
+floorplan_2,xpic_beam,final,0.372,0.000,0.056,0,0,690374,6a9f2d0,trial 2: shift latency in hold repair; utilization 66.1%
+floorplan_2,xpic_top,final,0.007,0.000,0.100,0,0,601692,6a9f2d0,trial 2: second setup pass and repair settings; utilization 67.0%
+floorplan_2,xpic_top,final,0.163,0.000,0.111,0,0,610331,f9f4ddb,trial 3: deskew input register; utilization 67.9%
+flat_timing_1,flat,final,0.163,0.000,0.055,,,,f9f4ddb,all limits met; core_clk 1.901 ns insertion 0.476 ns skew
