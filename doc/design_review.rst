@@ -92,7 +92,8 @@ Findings on the plan
        weight store (worst cut about 200 wires), and the band height comes
        from the cut.
      - global route of the top without overflow and its map
-       (doc/pictures/xpic_top_congestion.png, run top_route_1)
+       (doc/pictures/xpic_top_congestion.png), also with the band at 266 um
+       (run floorplan_2)
    * - R10
      - An outline sized for 66% at synthesis reaches 82 to 89% after scan,
        the clock tree and repairs.
@@ -100,17 +101,18 @@ Findings on the plan
      - Utilization is measured on the routed database; the outline is sized
        from 1.3 times the synthesis area at 66% and corrected from the first
        placement.
-     - floorplan check on each placed level (58.9% and 58.4%); routed
-       utilization 61.5% and 62.5% (runs signoff_beam_1, top_route_1)
+     - routed utilization of 61.5% and 62.5% on the first outline (runs
+       signoff_beam_1, top_route_1) resized the outline; routed 66.1% and
+       67.9% (run floorplan_2); floorplan check on each placed level
    * - R11
      - With capture flip-flops at the pins, hold at the slow corner fails for
        a lane tree over about 1.3 ns (-1.76 ns at 3.0 ns).
      - low
      - A short lane tree (aim 1.5 ns) and delay cells on each lane input, sized
        for hold at the slow corner.
-     - sign-off hold at both corners on the partition (+0.045 ns at the fast
-       corner); lane tree 0.50 ns, so no delay cells were needed (run
-       partition_route_1)
+     - sign-off hold at both corners on the partition; lane trees 0.54 ns
+       and 17 ps in flat timing (run flat_timing_1), so no delay cells were
+       needed
 
 Cases from the second reading
 -----------------------------

@@ -631,17 +631,22 @@ its two SRAMs fill the band above them.
 
    * - item
      - first estimate
+     - as built
    * - partition outline
      - 800 x 1400 um
+     - 814.56 x 1338.12 um
    * - die
      - 3400 x 1700 um
+     - 3458.88 x 1729.44 um (5.98 mm2)
    * - north band
      - 3400 x about 260 um
+     - 3379 x 266 um
 
-The outlines are sized from the expected routed cell area, about 1.3 times the
-first synthesis's area (scan flip-flops add 8 to 13%, the clock tree and
-repairs 15 to 20%), at 66% utilization, and corrected from the first
-placement. Utilization is cell area (scan, tree and repair buffers included,
+The outlines were first sized from the expected routed cell area, about 1.3
+times the first synthesis's area (scan flip-flops add 8 to 13%, the clock tree
+and repairs 15 to 20%), at 66% utilization. The first routed builds grew the
+partition's logic by 1.25 times its synthesis, and the outlines above are
+sized from that. Both dimensions are whole numbers of sites and rows. Utilization is cell area (scan, tree and repair buffers included,
 fill excluded) plus SRAM area, over core area, measured on the routed database
 of each level. The top's core is taken without the partitions and channels.
 
