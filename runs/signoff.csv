@@ -1,0 +1,16 @@
+name,figure,value
+xpic_beam,bench_cycles_per_sample,4
+xpic_beam,bench_latency_cycles,16
+xpic_beam,cell_area_um2,498216
+xpic_beam,core_area_um2,1.04499e+06
+xpic_beam,die_area_um2,1.08998e+06
+xpic_beam,excepted_endpoints,94
+xpic_beam,exceptions,11
+xpic_beam,hold_slack_ns,0.043344
+xpic_beam,max_delays_ns,5
+xpic_beam,period_ns,6.45
+xpic_beam,power_mw,27.3254
+xpic_beam,setup_slack_ns,0.434137
+xpic_beam,synth_cells,25416
+xpic_beam,timed_endpoints,20638
+xpic_beam,wire_length_um,1.34497e+06
