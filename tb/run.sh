@@ -2,10 +2,18 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BUILD=$ROOT/build/tb
+BUILD=${TB_BUILD:-$ROOT/build/tb}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RUNS="workload adapt resets handshake enable lanes pages realign collide"
 cd "$ROOT" || exit 1
+
+# start state of every register, memory and unset bench variable
+case ${1:-zero} in
+  zero)   START="+verilator+rand+reset+0" ;;
+  ones)   START="+verilator+rand+reset+1" ;;
+  random) START="+verilator+rand+reset+2 +verilator+seed+${2:-1}" ;;
+  *)      echo "usage: $0 [zero | ones | random [SEED]]"; exit 2 ;;
+esac
 mkdir -p "$BUILD"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
@@ -30,7 +38,7 @@ status=0
 total_start=$(date +%s.%N)
 for run in $RUNS; do
   start=$(date +%s.%N)
-  "$BUILD/obj/xpic_tb" +test=$run +period_ns=6.45 > "$BUILD/$run.log" 2> "$BUILD/$run.err"
+  "$BUILD/obj/xpic_tb" +test=$run $START +period_ns=6.45 > "$BUILD/$run.log" 2> "$BUILD/$run.err"
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' "$BUILD/$run.log" | tail -n 1)
   if [ "$verdict" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error' "$BUILD/$run.log" "$BUILD/$run.err"; then

@@ -865,6 +865,7 @@ module xpic_tb;
   int lane_position [4];          // index of the last item each lane sent, -1 for its header
   longint lane_edges [4];         // fb_clk rising edges seen by each lane
   longint lane_start_edge [4];    // a lane sends nothing before this edge
+  longint lane_limit [4];         // a lane sends no more items than this in all
 
   task automatic schedule_push(int serial);
     if (push_offset == 0)
@@ -878,10 +879,13 @@ module xpic_tb;
       join_none
   endtask
 
+  int last_pushed = 0;
+
   task automatic push_feedback(int serial);
     lane_item_t item;
     if (!frame_of.exists(serial))
       return;
+    last_pushed = serial;
     for (int g = 0; g < 4; g++) begin
       item.header = 1'b1;
       item.serial = serial;
@@ -903,7 +907,7 @@ module xpic_tb;
     for (int i = 1; i < 4; i++)
       if (lane_sent[i] < slowest)
         slowest = lane_sent[i];
-    if (lane_queue[g].size() == 0 || lane_edges[g] < lane_start_edge[g])
+    if (lane_queue[g].size() == 0 || lane_edges[g] < lane_start_edge[g] || lane_sent[g] >= lane_limit[g])
       return 1'b0;
     if (lane_sent[g] - slowest >= lane_skew_limit)
       return 1'b0;
@@ -1094,6 +1098,7 @@ module xpic_tb;
       lane_sent[b] = 0;
       lane_edges[b] = 0;
       lane_start_edge[b] = 0;
+      lane_limit[b] = 64'h7FFFFFFFFFFFFFFF;
     end
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1301,8 +1306,17 @@ module xpic_tb;
     int lengths[$] = '{4, 4};
     int steps;
     longint deviation;
+    line_t line;
     load_schedule(0, dwells, lengths);
     load_unity_lines(dwells, 16'hFFF0);
+
+    // beam 3 inverted, so that its co-polar correlations are negative
+    foreach (dwells[i]) begin
+      line = tap_store[3][dwells[i]];
+      line = set_tap(line, 0, 0, cplx(-1024, 0));
+      line = set_tap(line, 3, 0, cplx(-1024, 0));
+      load_tap_line(3, dwells[i], line);
+    end
     adaptive_setup();
     for (int b = 0; b < BEAMS; b++) begin
       reg_expect(beam_addr(b, 0), 32'h000000F1, 32'h00000041, "BEAM_CTRL read back");
@@ -1338,6 +1352,9 @@ module xpic_tb;
       end
     if (re(tap(tap_store[2][3], 1, 0)) >= 0)
       fail("beam 2 cross-polar tap did not move against the leakage");
+    foreach (dwells[i])
+      if (re(tap(tap_store[3][dwells[i]], 0, 0)) <= -1024 || re(tap(tap_store[3][dwells[i]], 3, 0)) <= -1024)
+        fail($sformatf("beam 3 dwell %0d: inverted main taps did not move up towards the target", dwells[i]));
   endtask
 
   // LANE RESET TIMING
@@ -1345,8 +1362,12 @@ module xpic_tb;
   logic [15:0] trial_skipped [BEAMS];
 
   task automatic trial_begin();
-    logic [31:0] value;
     drain_feedback();
+    trial_mark();
+  endtask
+
+  task automatic trial_mark();
+    logic [31:0] value;
     clear_sticky();
     for (int b = 0; b < BEAMS; b++) begin
       reg_read(beam_addr(b, 4), value);
@@ -1412,6 +1433,78 @@ module xpic_tb;
     trial_end(g, 1'b0, "header two edges before the reset");
   endtask
 
+  task automatic wait_lane_sent(int g, longint count);
+    longint limit;
+    limit = cycle + 4000;
+    while (lane_sent[g] < count && cycle < limit)
+      @(posedge core_clk);
+    if (lane_sent[g] < count)
+      fail($sformatf("lane %0d sent %0d items, expected %0d", g, lane_sent[g], count));
+  endtask
+
+  // The other lanes stop at sample 228 of frame A while lane g sends the rest, so its deskew
+  // and elastic buffers (24 samples) overflow and the next sample it writes, header B, carries
+  // the gap flag. Lane g then stays idle until FB_FRAME has shown that the lanes aligned at B.
+  task automatic lane_overflow_trial(int g);
+    int first;
+    longint base;
+    longint limit;
+    logic [31:0] value;
+    // the trial before has drained the lanes
+    trial_mark();
+
+    // two frames that the lanes have not sent yet, then TFN held still
+    limit = cycle + 5000;
+    while (serial_now - 2 <= last_pushed && cycle < limit)
+      @(posedge core_clk);
+    tx_valid_percent = 0;
+    first = serial_now - 2;
+    if (first <= last_pushed)
+      fail("bench set-up: no new frames for the overflow");
+    base = lane_sent[0];
+    for (int h = 1; h < 4; h++)
+      if (lane_sent[h] != base)
+        fail("bench set-up: lanes not drained before the overflow");
+    lane_skew_limit = 1000;
+    for (int h = 0; h < 4; h++)
+      lane_limit[h] = (h == g) ? base + 1 + FRAME_SAMPLES : base + 1 + 228;
+    win_aborted[first] = 1'b1;
+    push_feedback(first);
+    push_feedback(first + 1);
+    wait_lane_sent(g, base + 1 + FRAME_SAMPLES);
+    wait_core(40);
+
+    // the other lanes catch up and send header B, then lane g sends its own
+    for (int h = 0; h < 4; h++)
+      if (h != g)
+        lane_limit[h] = base + 2 + FRAME_SAMPLES;
+    for (int h = 0; h < 4; h++)
+      wait_lane_sent(h, lane_limit[h]);
+    wait_core(40);
+    lane_limit[g] = base + 2 + FRAME_SAMPLES;
+    wait_lane_sent(g, lane_limit[g]);
+    wait_core(100);
+    if (fpf !== frame_of[first + 1])
+      fail("bench set-up: header B after the overflow not taken by the model");
+    reg_expect(16'h0007, 32'hFFFF, {16'd0, fpf}, $sformatf("lane %0d overflow: FB_FRAME at header B", g));
+
+    for (int h = 0; h < 4; h++)
+      lane_limit[h] = 64'h7FFFFFFFFFFFFFFF;
+    lane_skew_limit = 4;
+    drain_feedback();
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_addr(b, 2), value);
+      if (value[0] !== (b == g))
+        fail($sformatf("lane %0d overflow: beam %0d lane restart %0d", g, b, value[0]));
+      reg_read(beam_addr(b, 4), value);
+      if (value[15:0] - trial_skipped[b] != 16'd1)
+        fail($sformatf("lane %0d overflow: beam %0d completed %0d windows, expected 1", g, b,
+                       value[15:0] - trial_skipped[b]));
+    end
+    reg_expect(16'h0005, 32'h1F00, 32'h0, $sformatf("lane %0d overflow: STATUS", g));
+    tx_valid_percent = 100;
+  endtask
+
   // RESETS IN TRAFFIC
 
   task automatic test_resets();
@@ -1455,6 +1548,8 @@ module xpic_tb;
       lane_release_trial(g, 3);
       lane_release_trial(g, 4);
     end
+    for (int g = 0; g < 4; g++)
+      lane_overflow_trial(g);
     lane_idle_percent = 12;
     check_counters("after lane releases");
     fb_on = 1'b1;
@@ -1796,6 +1891,9 @@ module xpic_tb;
     load_schedule(0, dwells, lengths);
     load_unity_lines(dwells, 16'h7000);
     adaptive_setup();
+
+    // inverted pilot, so that every lag-0 co-polar correlation is negative
+    pilot_amplitude = -64;
     for (int b = 0; b < BEAMS; b++)
       leak[b] = cplx(15 - 4 * b, 3 * b);
     reg_write(16'h0002, 32'h7000);
