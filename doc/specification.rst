@@ -330,8 +330,11 @@ The read side is in discard state after a reset of either domain and after a
 sample with the gap flag. After ``fb_rst_n`` rises, the lane drops every
 sample launched before the fourth ``fb_clk`` rising edge and receives every
 sample launched after it. A sample that the lane wrote into its elastic buffer
-less than two ``core_clk`` cycles before ``fb_rst_n`` falls is dropped. In discard state it drops every sample until a
-header, and it reports a lane restart (``dsk_restart``) once on entering it.
+less than two ``core_clk`` cycles before ``fb_rst_n`` falls is dropped. In
+discard state it drops every sample until a header, and it reports a lane
+restart (``dsk_restart``) once on entering it. A header that carries the gap
+flag is kept: the lane enters and leaves the discard state at that header and
+reports one restart.
 
 Deskew and window alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
