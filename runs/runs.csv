@@ -29,3 +29,4 @@ floorplan_2,xpic_top,final,0.007,0.000,0.100,0,0,601692,6a9f2d0,trial 2: second 
 floorplan_2,xpic_top,final,0.163,0.000,0.111,0,0,610331,f9f4ddb,trial 3: deskew input register; utilization 67.9%
 flat_timing_1,flat,final,0.163,0.000,0.055,,,,f9f4ddb,all limits met; core_clk 1.901 ns insertion 0.476 ns skew
 signoff_beam_2,xpic_beam,sign-off whole run,0.434,0.000,0.043,0,0,690374,7fb0bd3,SIGNOFF PASS; 29 checks pass
+signoff_top_1,xpic_top,sign-off whole run,0.098,0.000,0.112,0,0,610331,6189942,SIGNOFF PASS; 30 checks pass
