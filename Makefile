@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat signoff
+PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
 .PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
 
 all: place
@@ -161,6 +161,14 @@ check-floorplan: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def $(FINAL
 	  --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) || status=1; ) \
 	exit $$status
 
+# Utilization by the specification's definition, keep-outs, pins, layers and
+# chains on each level's final database
+check-utilization: build/$(PARTITION)/final.def build/$(TOP)/final.def $(FINAL_VIEW_LEF)
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --routed --def build/$(level)/final.def \
+	  --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) || status=1; ) \
+	exit $$status
+
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, before the tree and routing
 early: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def
@@ -179,6 +187,7 @@ ci-flow: beam-final top-final
 	$(MAKE) check-scan
 	$(MAKE) check-gray
 	$(MAKE) check-flat
+	$(MAKE) check-utilization
 
 # LATER STAGES
 # Settings of the stages after placement are kept apart, so that trying them
@@ -415,7 +424,7 @@ check-flat: $(FLAT_INPUTS)
 signoff: beam-final beam-gds top-final top-gds
 	signoff run signoff/$(PARTITION).toml -j 8
 	signoff run signoff/$(TOP).toml -j 8
-	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-reset-x check-mtbf check-unit
+	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-utilization check-reset-x check-mtbf check-unit
 
 # The test command of the README: every check, with a closing count.
 check:

@@ -239,7 +239,7 @@ def read_cfg(path):
 
 
 # CHECKS
-def check_utilization(design, macros, cfg, units):
+def check_utilization(design, macros, cfg, units, routed=False):
     rows = design["rows"]
     if not rows:
         return False, "no rows"
@@ -261,10 +261,17 @@ def check_utilization(design, macros, cfg, units):
             cells += area
     core = (core_x2 - core_x1) * (core_y2 - excluded_top)
     value = (cells + sram) / core
-    low = cfg["target"] / ROUTED_GROWTH - PLACED_BAND
-    high = cfg["target"] / ROUTED_GROWTH + PLACED_BAND
+    # A routed level is held at the target or up to one band over it.
+    if routed:
+        low = cfg["target"]
+        high = cfg["target"] + PLACED_BAND
+        band = "routed band"
+    else:
+        low = cfg["target"] / ROUTED_GROWTH - PLACED_BAND
+        high = cfg["target"] / ROUTED_GROWTH + PLACED_BAND
+        band = "placed band"
     message = (f"{100 * value:.1f}% (cells {cells:.0f} um2, SRAMs {sram:.0f} um2, core {core:.0f} um2), "
-               f"placed band {100 * low:.1f} to {100 * high:.1f}% for {100 * cfg['target']:.0f}% routed")
+               f"{band} {100 * low:.1f} to {100 * high:.1f}% for {100 * cfg['target']:.0f}% routed")
     return low <= value <= high, message
 
 
@@ -449,6 +456,7 @@ def main():
     parser.add_argument("--cfg", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
 
     try:
@@ -471,7 +479,7 @@ def main():
 
     units = design["units"]
     results = [
-        ("utilization", check_utilization(design, macros, cfg, units)),
+        ("utilization", check_utilization(design, macros, cfg, units, args.routed)),
         ("keep-outs", check_keepouts(design, macros, cfg, units)),
         ("pin sides", check_pin_sides(design, macros, units)),
         ("macro orientations", check_orientations(design, macros, units)),
