@@ -103,7 +103,8 @@ Findings on the plan
        placement.
      - routed utilization of 61.5% and 62.5% on the first outline (runs
        signoff_beam_1, top_route_1) resized the outline; routed 66.1% and
-       67.9% (run floorplan_2); floorplan check on each placed level
+       67.9% (run floorplan_2); floorplan check on each placed level and
+       routed utilization check on each final database
    * - R11
      - With capture flip-flops at the pins, hold at the slow corner fails for
        a lane tree over about 1.3 ns (-1.76 ns at 3.0 ns).

@@ -57,8 +57,8 @@ Notes from the report:
   (commit 64c6a4c).
 - Mutants: survivors 2, 96 and 102, all in the partition's logic as seen from
   the top, are reasoned in tb/README.rst as showing nothing at the ports.
-- Power at the workload is 138.6 mW, of which the four partitions take about
-  109 mW.
+- Power at the workload is 138.6 mW for the whole chip. The partition's own
+  run gave 27.3 mW for one copy.
 - The record check was not applicable, since this run wrote the top's first
   figures to runs/signoff.csv.
 
