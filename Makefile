@@ -370,7 +370,7 @@ check-mtbf:
 
 # Equivalence of each level's final netlist with its RTL
 check-eq:
-	tools/run_eqcheck.sh
+	tools/run_equivalence.sh
 
 # Scan shift through every chain of the final netlists, both levels
 check-scan:
