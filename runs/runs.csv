@@ -30,3 +30,4 @@ floorplan_2,xpic_top,final,0.163,0.000,0.111,0,0,610331,f9f4ddb,trial 3: deskew 
 flat_timing_1,flat,final,0.163,0.000,0.055,,,,f9f4ddb,all limits met; core_clk 1.901 ns insertion 0.476 ns skew
 signoff_beam_2,xpic_beam,sign-off whole run,0.434,0.000,0.043,0,0,690374,7fb0bd3,SIGNOFF PASS; 29 checks pass
 signoff_top_1,xpic_top,sign-off whole run,0.098,0.000,0.112,0,0,610331,6189942,SIGNOFF PASS; 30 checks pass
+make_signoff_1,both,sign-off from a clean checkout,0.098,0.000,0.043,0,0,,3a72124,SIGNOFF PASS at both levels; 8 project checks pass; 58 min
