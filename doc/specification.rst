@@ -625,9 +625,10 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle under 7 mm2. The four partitions stand in a row
-along the south edge, beam 0 at the west, with 40 um channels between them and
-40 um margins to the west, east and south die edges. The top's own logic and
-its two SRAMs fill the band above them.
+along the south edge, beam 0 at the west, with channels of at most 40 um
+between them and above them, and margins of about 40 um to the west, east and
+south die edges. The top's own logic and its two SRAMs fill the band above
+them.
 
 .. list-table::
    :header-rows: 1
@@ -640,16 +641,36 @@ its two SRAMs fill the band above them.
      - 814.56 x 1338.12 um
    * - die
      - 3400 x 1700 um
-     - 3458.88 x 1729.44 um (5.98 mm2)
+     - 3457.44 x 1728.72 um (5.98 mm2)
+   * - channels between partitions
+     - 40 um
+     - 39.84 um (83 tracks)
+   * - channel above the partitions
+     - 40 um
+     - 37.80 um (10 rows)
    * - north band
      - 3400 x about 260 um
-     - 3379 x 266 um
+     - 3378 x 268 um
 
 The outlines were first sized from the expected routed cell area, about 1.3
 times the first synthesis's area (scan flip-flops add 8 to 13%, the clock tree
 and repairs 15 to 20%), at 66% utilization. The first routed builds grew the
 partition's logic by 1.25 times its synthesis, and the outlines above are
-sized from that. Both dimensions are whole numbers of sites and rows. Utilization is cell area (scan, tree and repair buffers included,
+sized from that. Both dimensions are whole numbers of sites and rows.
+
+Every partition's origin must lie on the top's tracks and rows, so that the
+partition's pins meet the top's routing grid. The top's vertical tracks are
+0.48 um apart and its rows 3.78 um high (9 horizontal tracks of 0.42 um). The
+channels are therefore whole numbers of tracks across and of rows up, at most
+40 um:
+
+- across, 83 tracks give 39.84 um (84 would give 40.32 um, over the limit);
+- up, 10 rows give 37.80 um (11 rows would give 41.58 um).
+
+The core margin is 83 sites (39.84 um) west and east and 11 rows (41.58 um)
+south, so the die is 2 x 39.84 + 4 x 814.56 + 3 x 39.84 = 3457.44 um wide, and
+half that, 1728.72 um, high. The band starts 10 rows above the partitions, at
+1417.50 um, and reaches the core's top row at 1685.88 um. Utilization is cell area (scan, tree and repair buffers included,
 fill excluded) plus SRAM area, over core area, measured on the routed database
 of each level. The top's core is taken without the partitions and channels.
 

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if { [$master getName] in $utilization_excludes } {
-    set excluded_top [expr {max($excluded_top, [[$inst getBBox] yMax] + round($macro_channel * $dbu))}]
+    set excluded_top [expr {max($excluded_top, [[$inst getBBox] yMax] + round($excluded_channel * $dbu))}]
   } elseif { [$master isBlock] } {
     set macro_area [expr {$macro_area + $area}]
   } elseif { [$master isFiller] } {

@@ -91,6 +91,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # REPORTS
 # Masters left out of the utilization, with their strip and channels
 set utilization_excludes {}
+set excluded_channel 0.0
 
 # ABSTRACT
 set abstract_corners {slow typ fast}

@@ -1,13 +1,14 @@
 # FLOORPLAN
-# A 2:1 die under 7 mm2: four partitions of 814.56 um with 40 um channels and
-# 40 um margins west, east and south give 3458.88 um, and a height of 1729.44 um
-# (5.98 mm2). The north band above the partitions' channel is 266 um high. The
-# first routed top put its own cells at 456,000 um2, which with the two SRAMs
-# fills the band's 898,000 um2 to about 66%. The core margin snaps to 39.84 um
-# across (sites) and 41.58 um up (rows), and the channel is 84 tracks, so every
-# partition's origin lies on the top's tracks.
-set die_width 3458.88
-set die_height 1729.44
+# A 2:1 die under 7 mm2. Four partitions of 814.56 um with channels of 83
+# tracks (39.84 um) between them and margins of 39.84 um west and east give
+# 3457.44 um, and half that is 1728.72 um (5.98 mm2). The channel above the
+# partitions is 10 rows (37.80 um), so the band starts on a row, and the band
+# is 268 um high. The first routed top put its own cells at 456,000 um2, which
+# with the two SRAMs fills the band's 907,000 um2 to about 66%. The core margin
+# snaps to 39.84 um across (sites) and 41.58 um up (rows), so every
+# partition's origin lies on the top's tracks and rows.
+set die_width 3457.44
+set die_height 1728.72
 set core_margin 39.8
 set site CoreSite
 set target_utilization 0.66
@@ -25,9 +26,10 @@ set track_pitch_y 0.42
 # The partitions' keep-out fills the channels between them (half the channel
 # on each side) and the channel above them, which are left to the router.
 set macro_margin 0.0
-set macro_channel 40.32
+set macro_channel 39.84
+set band_channel 37.80
 set macro_strips {
-  {xpic_beam south west R0 20.16 40.32}
+  {xpic_beam south west R0 19.92 37.80}
   {RM_IHPSG13_1P_256x64_c2_bm_bist north east R0 40.0 10.0}
   {RM_IHPSG13_1P_256x32_c2_bm_bist north centre R0 40.0 10.0}
 }
@@ -41,10 +43,17 @@ set pin_layer_horizontal Metal3
 set pin_spacing_tracks 2
 set band_bottom 1480
 set band_top 1735
+
+# The weight store fills the north-east corner of the core down to 1567.10 um,
+# and DAC pins beside it were reached only through the 39.84 um margin east of
+# it, which overflowed there. The DAC pins therefore stand from the top of the
+# partitions to the store's keep-out (178 um for 193 pins two tracks apart).
+set dac_pins_bottom [expr {41.58 + 1338.12}]
+set dac_pins_top [expr {1685.88 - 118.78 - 10.0}]
 set pin_regions [list \
   {reg_* cfg_clk cfg_rst_n core_clk core_rst_n scan_en test_mode scan_in* scan_out*} top:[expr {$die_width / 2.0}]-[expr {$die_width - 39.84 - 784.48 - 20.0}] \
   {tx_*} left:$band_bottom-$band_top \
-  {dac_*} right:$band_bottom-$band_top \
+  {dac_*} right:$dac_pins_bottom-$dac_pins_top \
 ]
 set pin_follow {
   {fb_*} bottom
@@ -96,7 +105,7 @@ set place_density 0.6
 # reaches 120 um west of the middle, which holds them at about 68% beside
 # the weight store and its halo.
 set partition_height 1338.12
-set band_bottom [expr {41.58 + $partition_height + $macro_channel}]
+set band_bottom [expr {41.58 + $partition_height + $band_channel}]
 set core_top [expr {41.58 + floor(($die_height - $core_margin - 41.58) / 3.78) * 3.78}]
 set placement_regions [list \
   [list east_end {u_cobeam.* u_dac_out.* u_weight_store.*} [expr {$die_width / 2.0 - 120.0}] $band_bottom [expr {$die_width - 39.84}] $core_top] \
@@ -104,8 +113,9 @@ set placement_regions [list \
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # REPORTS
-# Masters left out of the utilization, with their strip and channels
+# Masters left out of the utilization, with their strip and the channel above
 set utilization_excludes {xpic_beam}
+set excluded_channel $band_channel
 
 # ABSTRACT
 set abstract_corners {slow typ fast}

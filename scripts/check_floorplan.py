@@ -23,6 +23,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 UPRIGHT = {"E", "W", "FE", "FW"}
+CHANNEL_LIMIT = 40.0
 
 
 class ParseError(Exception):
@@ -440,6 +441,28 @@ def check_tracks(design, macros, cfg, layers, units):
     return True, f"{checked} pins on the {cfg['pitch_x']} / {cfg['pitch_y']} um tracks"
 
 
+def check_channels(design, macros, units):
+    partitions = sorted((box(c, macros, units) for c in design["components"] if c["master"] == PARTITION),
+                        key=lambda outline: outline[0])
+    if not partitions:
+        return False, f"no instance of {PARTITION}"
+    widths = [right[0] - left[2] for left, right in zip(partitions, partitions[1:])]
+    partition_top = max(outline[3] for outline in partitions)
+    span = (partitions[0][0], partitions[-1][2])
+    above = [box(c, macros, units)[1] for c in design["components"]
+             if not macros[c["master"]]["block"] and not NOT_COUNTED.match(c["master"])]
+    above = [y for y in above if y >= partition_top - 1e-3]
+    if not above:
+        return False, "no cell above the partitions"
+    widths.append(min(above) - partition_top)
+    faults = [f"{width:.2f} um" for width in widths if width > CHANNEL_LIMIT + 1e-3 or width < 0]
+    message = (f"across {', '.join(f'{width:.2f}' for width in widths[:-1])} um, "
+               f"up {widths[-1]:.2f} um, limit {CHANNEL_LIMIT:.2f} um")
+    if faults:
+        return False, f"channel over the limit: {message}"
+    return True, message
+
+
 def check_scan(design):
     scan = sum(1 for c in design["components"] if SCAN_FLOP.match(c["master"]))
     plain = [c["name"] for c in design["components"] if PLAIN_FLOP.match(c["master"])]
@@ -487,6 +510,8 @@ def main():
         ("tracks", check_tracks(design, macros, cfg, layers, units)),
         ("scan", check_scan(design)),
     ]
+    if any(c["master"] == PARTITION for c in design["components"]) or design["name"] != PARTITION:
+        results.append(("channels", check_channels(design, macros, units)))
     failed = 0
     for item, (passed, message) in results:
         print(f"{'PASS' if passed else 'FAIL'} {design['name']} {item}: {message}")
