@@ -109,3 +109,7 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 6000000
