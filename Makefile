@@ -187,6 +187,7 @@ ci-flow: beam-final top-final
 	$(MAKE) check-scan
 	$(MAKE) check-gray
 	$(MAKE) check-flat
+	$(MAKE) check-mtbf
 	$(MAKE) check-utilization
 
 # LATER STAGES
@@ -269,6 +270,27 @@ build/%/final.v: build/%/final.odb
 build/%/final.spef: build/%/final.odb
 	@test -f $@ || { echo "$@ is missing; remove $< to write it again" >&2; exit 1; }
 
+# PARASITICS BY CORNER
+# Every check after routing, the partition's timing views and the hand-off
+# read the wires as sign-off does: one extraction of the final DEF with the
+# kit's rules, its capacitance scaled 1.12 at the slow corner and 0.88 at the
+# fast one (signoff help timing). The router's own extraction reads up to 7%
+# less on some nets (runs/signoff_rc_1.rst), so it serves the flow's repairs
+# only.
+PARASITIC_CORNERS := slow typ fast
+RC_SCALES := slow 1.12 typ 1 fast 0.88
+RC_TOOL := openroad -threads $(THREADS) -no_splash -exit
+parasitics = $(foreach corner,$(PARASITIC_CORNERS),build/$(1)/parasitics/$(corner).spef)
+
+build/%/parasitics.stamp: flow/extract.tcl $(TECH_LEF) $(CELL_LEF) $(RCX_RULES) build/%/final.def $$(MACRO_LEFS_$$*) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(RC_TOOL) $(RC_SCALES))
+
+build/%/parasitics/slow.spef build/%/parasitics/typ.spef build/%/parasitics/fast.spef: build/%/parasitics.stamp
+	@echo "parasitics of $* by corner"
+	@DEF=build/$*/final.def MACRO_LEFS="$(MACRO_LEFS_$*)" OUT=build/$*/parasitics RC_SCALES="$(RC_SCALES)" \
+	  $(RC_TOOL) flow/extract.tcl > build/$*/parasitics.log 2>&1 || { tail -30 build/$*/parasitics.log; exit 1; }
+	@touch $(call parasitics,$*)
+
 # GDS
 # The cells' and SRAMs' layouts are merged into the final DEF. The layout
 # technology names its LEFs relative to the DEF's folder.
@@ -306,15 +328,15 @@ build/%/final.png: build/%/final.png.stamp
 	@echo "picture $@"
 
 # FINAL VIEWS OF THE PARTITION
-# Written from the final database and its extracted wires, one corner a
-# session.
-$(FINAL_VIEWS)/views.stamp: flow/abstract.tcl flow/$(PARTITION).cfg.tcl $(VIEWS)/abstract.sdc build/$(PARTITION)/final.odb build/$(PARTITION)/final.spef FORCE
+# Written from the final database and that corner's extracted wires, one
+# corner a session.
+$(FINAL_VIEWS)/views.stamp: flow/abstract.tcl flow/$(PARTITION).cfg.tcl $(VIEWS)/abstract.sdc build/$(PARTITION)/final.odb $(call parasitics,$(PARTITION)) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(CORNERS))
 
 define final_view_corner
 	@echo "final view of $(PARTITION), $(1) corner"
 	@DESIGN=$(PARTITION) CFG=flow/$(PARTITION).cfg.tcl SDC=$(VIEWS)/abstract.sdc CORNER=$(1) \
-	  LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" IN=build/$(PARTITION)/final.odb SPEF=build/$(PARTITION)/final.spef \
+	  LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" IN=build/$(PARTITION)/final.odb SPEF=build/$(PARTITION)/parasitics/$(1).spef \
 	  OUT=$(FINAL_VIEWS)/$(PARTITION) \
 	  $(PNR_TOOL) flow/abstract.tcl > $(FINAL_VIEWS)/$(1).log 2>&1 || { tail -30 $(FINAL_VIEWS)/$(1).log; exit 1; }
 
@@ -364,9 +386,19 @@ check-unit:
 check-reset-x:
 	tools/run_reset_x.sh
 
-check-mtbf:
+# MTBF
+# The constants come from the cell decks, the resolution times from the
+# routed chip at the slow corner.
+MTBF_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/parasitics/slow.spef)
+
+check-mtbf: $(MTBF_INPUTS)
 	python3 scripts/mtbf/measure.py
-	python3 scripts/mtbf/table.py build/mtbf/constants.json
+	@DESIGN=$(TOP) PARTITION=$(PARTITION) CORNER=slow RC_SCALES="$(RC_SCALES)" SDC=constraints/$(TOP)_func.sdc \
+	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/parasitics/slow.spef \
+	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/parasitics/slow.spef \
+	  LIBS="$(CELL_LIB_slow) $(SRAM_LIBS_slow)" CROSSINGS=scripts/mtbf/crossings.csv OUT=build/mtbf/resolution_slow.csv \
+	  $(PNR_TOOL) scripts/mtbf/resolution.tcl > build/mtbf/resolution_slow.log 2>&1 || { tail -30 build/mtbf/resolution_slow.log; exit 1; }
+	python3 scripts/mtbf/table.py build/mtbf/constants.json build/mtbf/resolution_slow.csv
 
 # Equivalence of each level's final netlist with its RTL
 check-eq:
@@ -377,19 +409,22 @@ check-scan:
 	tools/run_scan_shift.sh
 
 # GRAY BUSES
-# Every Gray pointer bus of the routed partition, one corner a session,
-# merged into the table of doc/gray_buses.rst.
+# Every Gray pointer bus of the four partition instances, timed on the flat
+# chip one corner a session and merged into the table of doc/gray_buses.rst.
 GRAY_CORNERS := slow fast
+GRAY_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(foreach corner,$(GRAY_CORNERS),build/$(level)/parasitics/$(corner).spef))
 
 define gray_corner
-	@echo "Gray buses of $(PARTITION), $(1) corner"
-	@CORNER=$(1) LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" IN=build/$(PARTITION)/final.odb \
-	  SPEF=build/$(PARTITION)/final.spef SDC=$(call sdc,$(PARTITION)) OUT=build/gray/$(1).csv \
+	@echo "Gray buses of $(TOP), $(1) corner"
+	@DESIGN=$(TOP) PARTITION=$(PARTITION) CORNER=$(1) RC_SCALES="$(RC_SCALES)" SDC=constraints/$(TOP)_func.sdc \
+	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/parasitics/$(1).spef \
+	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/parasitics/$(1).spef \
+	  LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" OUT=build/gray/$(1).csv \
 	  $(PNR_TOOL) flow/gray_table.tcl > build/gray/$(1).log 2>&1 || { tail -30 build/gray/$(1).log; exit 1; }
 
 endef
 
-check-gray:
+check-gray: $(GRAY_INPUTS)
 	@rm -rf build/gray
 	@mkdir -p build/gray
 	$(foreach corner,$(GRAY_CORNERS),$(call gray_corner,$(corner)))
@@ -399,24 +434,28 @@ check-gray:
 # The whole chip from the routed netlists and parasitics of both levels, with
 # each partition instance annotated from the partition's own SPEF. One mode
 # and corner a session, since several loaded corners mix their latencies.
+# Each session checks that its SPEF headers carry its corner's entry of
+# RC_SCALES, and adds its ten worst setup and hold endpoints to
+# worst_paths.csv beside the summary.
 FLAT := build/flat
-FLAT_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.spef)
+FLAT_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(call parasitics,$(level)))
 
 define flat_session
 	@echo "flat timing, mode $(1), $(2) corner"
 	@DESIGN=$(TOP) PARTITION=$(PARTITION) MODE=$(1) CORNER=$(2) SDC=constraints/$(TOP)_$(1).sdc \
-	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/final.spef \
-	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/final.spef \
-	  LIBS="$(CELL_LIB_$(2)) $(SRAM_LIBS_$(2))" REPORT=$(FLAT)/$(1)_$(2).rpt SUMMARY=$(FLAT)/summary.csv \
+	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/parasitics/$(2).spef \
+	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/parasitics/$(2).spef \
+	  RC_SCALES="$(RC_SCALES)" LIBS="$(CELL_LIB_$(2)) $(SRAM_LIBS_$(2))" \
+	  REPORT=$(FLAT)/$(1)_$(2).rpt SUMMARY=$(FLAT)/summary.csv PATHS=$(FLAT)/worst_paths.csv \
 	  $(PNR_TOOL) flow/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || { tail -30 $(FLAT)/$(1)_$(2).log; exit 1; }
 
 endef
 
 check-flat: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)
-	@rm -f $(FLAT)/summary.csv
+	@rm -f $(FLAT)/summary.csv $(FLAT)/worst_paths.csv
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,$(mode),$(corner))))
-	@python3 scripts/timing/flat_judge.py $(FLAT)/summary.csv
+	@python3 scripts/timing/flat_judge.py $(FLAT)/summary.csv --rc-scales $(RC_SCALES)
 
 # SIGN-OFF
 # Every level from this checkout to GDS, the whole sign-off of each level in
@@ -428,4 +467,4 @@ signoff: beam-final beam-gds top-final top-gds
 
 # The test command of the README: every check, with a closing count.
 check:
-	@scripts/check_all.sh check-function check-unit check-reset-x check-mtbf ci-flow
+	@scripts/check_all.sh check-function check-unit check-reset-x ci-flow

@@ -257,3 +257,63 @@ The lane inputs need no exception. Each half is captured by the opposite edge
 10 ns after its launch, and the same-edge hold check is real, since the next
 half must not overrun the capture. It is met by delay cells on each lane
 input.
+
+Clock skew
+----------
+
+The specification's skew limits, 0.8 ns on ``core_clk`` over every register
+of the top and the four partitions and 0.5 ns on each lane clock within its
+lane, bound the derated spread of the clock's arrivals. For every register and
+SRAM clock pin of the clock, at both levels, we take the arrival of its active
+edge from the clock port, late with the 5% late derate and early with the 5%
+early derate. The derated spread is the latest late arrival less the earliest
+early arrival. It contains no clock uncertainty. SRAM clock pins count, so an
+SRAM clock that is advanced for the read path counts with its early arrival.
+Flat timing judges the derated spread at both corners, although the
+specification sets the limit at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure in the flat report
+     - contains
+     - judged
+   * - derated spread (``<clock>_skew``)
+     - latest late arrival minus earliest early arrival over every register
+       and SRAM clock pin, with derates, without uncertainty or CRPR
+     - yes
+   * - late spread (``<clock>_skew_late``)
+     - latest minus earliest late arrival over the same pins
+     - no
+   * - ``report_clock_skew -setup``
+     - worst pair of a launch and a capture joined by a data path: late
+       launch latency minus early capture latency, less the pair's CRPR, plus
+       the setup uncertainty
+     - no
+   * - ``report_clock_skew -hold``
+     - early launch latency minus late capture latency, plus CRPR, less the
+       hold uncertainty. The pair of largest magnitude is reported, so a
+       positive figure is a pair that helps hold.
+     - no
+
+We judge the derated spread for these reasons.
+
+- The uncertainty is a margin that every setup and hold check already takes.
+  A skew figure that contained it would count it a second time against the
+  tree. The partition port budgets above keep skew and uncertainty apart in
+  the same way.
+- The derates belong to the tree. They grow with the insertion delay, and
+  every check sees them between its launch and capture clock paths, so a
+  tree that met the limit only without them would cost the checks more than
+  the budget allows.
+- The figure is taken over all pins at once and not over pairs, so it takes
+  no CRPR credit. The report gives the credit of its two extreme pins
+  (``<clock>_skew_crpr``). On ``core_clk`` and the lane clocks their common
+  tree ends at the root buffer, so the pessimism is a few tens of
+  picoseconds.
+- ``report_clock_skew`` describes pairs, not the tree. Its capture pins
+  include the clock pins of the clock gates (``sg13g2_slgcp_1``), which sit
+  inside the tree and see the clock up to about 1 ns before the registers.
+  Its worst ``core_clk`` pairs are registers that drive a gate's enable.
+  That check is timed at the gate like any other setup or hold check and has
+  ample slack. The figure is quoted in the flat report for reference.

@@ -104,39 +104,58 @@ the asynchronous event on RESET_B.
 Resolution time
 ---------------
 
-Each stage after the first adds one destination period less the clock-to-Q of
-its own flip-flop and the setup of the next (equation 9.9). The last stage is
-given no resolution time. Both figures come from the slow corner Liberty, as
-the worst entries for clock slews up to 0.17 ns and loads up to 39 fF
-(clock-to-Q) and for slews up to 0.52 ns (setup).
+The resolution time of a two-stage synchronizer is the setup slack of the
+path from the first stage to the second on the routed chip at the slow
+corner. That is the destination period less the stage-to-stage path (the
+first stage's clock-to-Q and the wire and any cells up to the second stage),
+the second stage's setup and the clock uncertainty, with the clock skew
+between the two stages and the clock reconvergence credit counted
+(equation 9.9). The last stage is given no resolution time.
+
+We take the slack from one flat session. It reads both routed netlists, the
+slow-corner extraction of each level (every partition instance annotated with
+the partition's), the top's functional constraints and the slow Liberty, with
+clocks propagated through both levels' trees. Every synchronizer of the chip
+must belong to a crossing below, and every crossing must have a measured path
+in each instance of its level. A Gray pointer is one crossing, with the
+resolution time of its weakest bit, and the weakest bit of each pointer
+breaks down as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - cell
-     - clock-to-Q (ns)
+   * - synchronizer bit
+     - period (ns)
+     - stage to stage (ns)
      - setup (ns)
-     - t_a per stage, ``core_clk`` (ns)
-     - t_a per stage, ``fb_clk`` and ``cfg_clk`` (ns)
-   * - ``sg13g2_dfrbp_1``
-     - 0.531
-     - 0.407
-     - 5.51
-     - 19.06
-   * - ``sg13g2_sdfrbp_1``
-     - 0.532
-     - 0.516
-     - 5.40
-     - 18.95
+     - uncertainty (ns)
+     - skew and reconvergence (ns)
+     - t_a (ns)
+   * - write pointer bit 2, ``core_clk``
+     - 6.45
+     - 0.380
+     - 0.345
+     - 0.194
+     - −0.037
+     - 5.494
+   * - read pointer bit 2, ``fb_clk``
+     - 20
+     - 0.415
+     - 0.345
+     - 0.600
+     - −0.029
+     - 18.611
 
 Crossings
 ---------
 
 λ is an upper bound on the mean rate of change, derived from the design
 rather than from expected traffic. A Gray pointer changes one bit per
-update, so the pointer's rate is that of its bits together. Lane crossings are
-listed once and hold for each of the four lanes. The MTBF and t_a are those of the
-weaker of the two cells.
+update, so the pointer's rate is that of its bits together. Lane crossings
+are measured in each of the four partition instances and listed with the
+weakest, and all four lie within 1 ps of each other. The MTBF uses the
+constants of the weaker of the two characterized cells. The last column but
+one gives the resolution time that 1,000 years would need.
 
 .. list-table::
    :header-rows: 1
@@ -146,94 +165,116 @@ weaker of the two cells.
      - λ (1/s) and bound
      - stages
      - t_a (ns)
+     - t_a for 1,000 years (ns)
      - MTBF (years)
    * - elastic buffer write pointer (Gray)
      - ``fb_clk``, ``core_clk``
      - 50e6, at most one write per ``fb_clk`` cycle
      - 2
-     - 5.40
-     - 7.2e6
+     - 5.494
+     - 4.388
+     - 1.2e7
    * - elastic buffer read pointer (Gray)
      - ``core_clk``, ``fb_clk``
      - 155e6, at most one read per ``core_clk`` cycle
      - 2
-     - 19.06
-     - 1.4e57
+     - 18.611
+     - 4.388
+     - 3.0e55
    * - lane reset state
      - ``fb_clk``, ``core_clk``
      - 25e6, two changes per lane reset of at least 4 ``fb_clk`` cycles
      - 2
-     - 5.40
-     - 1.4e7
+     - 5.529
+     - 4.306
+     - 3.2e7
    * - core reset state
      - ``core_clk``, ``fb_clk``
      - 19.4e6, two changes per core reset of at least 16 ``core_clk`` cycles
      - 2
-     - 19.06
-     - 1.1e58
+     - 18.613
+     - 4.143
+     - 2.4e56
    * - core reset state
      - ``core_clk``, ``cfg_clk``
      - 19.4e6, as above
      - 2
-     - 19.06
-     - 1.1e58
+     - 18.684
+     - 4.143
+     - 4.5e56
    * - configuration reset state
      - ``cfg_clk``, ``core_clk``
      - 25e6, two changes per reset of at least 4 ``cfg_clk`` cycles
      - 2
-     - 5.40
-     - 1.4e7
+     - 5.512
+     - 4.306
+     - 2.8e7
    * - register request toggle
      - ``cfg_clk``, ``core_clk``
      - 25e6, one change per access, and an access waits for the acknowledge
        to pass two ``cfg_clk`` stages
      - 2
-     - 5.40
-     - 1.4e7
+     - 5.554
+     - 4.306
+     - 4.0e7
    * - register acknowledge toggle
      - ``core_clk``, ``cfg_clk``
      - 25e6, one change per request toggle
      - 2
-     - 19.06
-     - 8.6e57
+     - 18.698
+     - 4.173
+     - 3.9e56
    * - ``core_rst_n`` port (both edges)
      - outside, ``core_clk``
      - 19.4e6, reset of at least 16 ``core_clk`` cycles
      - 2
-     - 5.40
-     - 1.8e7
+     - 5.548
+     - 4.277
+     - 4.9e7
    * - ``cfg_rst_n`` port release
      - outside, ``cfg_clk``
      - 12.5e6, one release per reset of at least 4 ``cfg_clk`` cycles
      - 2
-     - 19.06
-     - 1.7e58
+     - 18.673
+     - 4.092
+     - 6.3e56
    * - ``fb_rst_n`` port release
      - outside, ``fb_clk``
      - 12.5e6, one release per reset of at least 4 ``fb_clk`` cycles
      - 2
-     - 19.06
-     - 1.7e58
+     - 18.685
+     - 4.092
+     - 7.0e56
 
 Two stages are therefore enough for every crossing. The weakest is the write
-pointer into ``core_clk`` at 7.2e6 years, and all crossings of the chip
-together, with the lane rows counted four times, come to about 1e6 years.
+pointer into ``core_clk`` at 1.2e7 years, with 1.1 ns of resolution time to
+spare. All 26 crossing instances of the chip together, the lane crossings
+counted once for each partition instance, come to about 1.9e6 years.
 
 Caveats
 -------
 
-- The fits reach responses of about 2.7 ns, while a ``core_clk`` stage needs
-  5.4 ns, so τ is extrapolated over roughly 27 further time constants.
+- The fits reach responses of about 2.7 ns, while a ``core_clk`` stage has
+  5.5 ns, so τ is extrapolated over roughly 27 further time constants.
 - The clock is held high in the decks. In the synchronizer the clock falls
   3.2 ns after the edge, and an unresolved state then passes to the slave
   latch, whose τ could not be fitted from Q because Q can sit near a rail
   while the slave node is still undecided. The write pointer still meets
   1,000 years if the slave τ stays under about 190 ps.
+- The routed synchronizers use ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2``,
+  which were not characterized. The constants of ``sg13g2_dfrbp_1`` and
+  ``sg13g2_sdfrbp_1`` stand in for them.
 - The constants hold for the slow corner only. Device mismatch, supply noise
   and the real clock slew at each synchronizer are not included.
 
 The constants are regenerated by ``scripts/mtbf/measure.py`` (about three
-minutes, four ngspice jobs at a time) into ``build/mtbf/constants.json``, and
-``python3 scripts/mtbf/table.py build/mtbf/constants.json`` prints the table
-above and exits non-zero if any crossing is under 1,000 years or the constants
-cannot be read.
+minutes, four ngspice jobs at a time) into ``build/mtbf/constants.json``.
+``scripts/mtbf/resolution.tcl`` writes the resolution time of every
+synchronizer bit of the routed chip into ``build/mtbf/resolution_slow.csv``
+and fails on a synchronizer that no crossing of ``scripts/mtbf/crossings.csv``
+names, or a crossing whose synchronizer or path it cannot find.
+``python3 scripts/mtbf/table.py build/mtbf/constants.json
+build/mtbf/resolution_slow.csv`` then prints the table above. It exits
+non-zero if any crossing instance is under 1,000 years, if a crossing lacks a
+measured path in any instance of its level, or if the constants cannot be
+read. ``make check-mtbf`` runs all three.

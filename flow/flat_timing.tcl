@@ -13,6 +13,66 @@ foreach lib $::env(LIBS) {
     error "Liberty $lib is missing"
   }
 }
+foreach name {REPORT SUMMARY PATHS RC_SCALES} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+
+# SPEF HEADERS
+# Each corner reads its own extraction, whose capacitance scale is written
+# only in the *C_UNIT line (1 PF times the corner's entry in RC_SCALES). A
+# file from another corner or level would time without complaint, so the
+# header is checked before anything is read.
+proc spef_header {path} {
+  set header {}
+  set file [open $path]
+  set count 0
+  while {[gets $file line] >= 0 && [incr count] <= 100} {
+    if {[regexp {^\*(NAME_MAP|PORTS|D_NET|POWER_NETS|GROUND_NETS)} $line]} {
+      break
+    }
+    if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} {
+      dict set header design $design
+    }
+    if {[regexp {^\*([CRT])_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> kind value unit]} {
+      dict set header $kind [list $value [string toupper $unit]]
+    }
+  }
+  close $file
+  return $header
+}
+
+if {[catch { dict get $::env(RC_SCALES) $corner } expected_c_unit]} {
+  error "RC_SCALES '$::env(RC_SCALES)' gives no scale for the $corner corner"
+}
+if {![string is double -strict $expected_c_unit] || $expected_c_unit <= 0} {
+  error "RC_SCALES gives '$expected_c_unit' for the $corner corner, not a scale"
+}
+set spef_headers {}
+foreach {name design} [list SPEF $::env(DESIGN) PARTITION_SPEF $::env(PARTITION)] {
+  set path $::env($name)
+  set header [spef_header $path]
+  if {![dict exists $header design]} {
+    error "$path has no *DESIGN line in its header"
+  }
+  if {[dict get $header design] ne $design} {
+    error "$path is a SPEF of [dict get $header design], not of $design"
+  }
+  if {![dict exists $header C]} {
+    error "$path has no *C_UNIT line in its header, so its corner is unknown"
+  }
+  lassign [dict get $header C] value unit
+  if {![string is double -strict $value] || $unit ni {PF FF}} {
+    error "$path: unparsed *C_UNIT $value $unit"
+  }
+  set c_unit [expr {$unit eq "PF" ? $value : $value / 1000.0}]
+  if {abs($c_unit - $expected_c_unit) > 1e-6 * $expected_c_unit} {
+    error "$path has *C_UNIT $value $unit, the $corner corner expects $expected_c_unit PF"
+  }
+  dict set spef_headers $name [list $design "$value $unit" $c_unit]
+}
+
 # REPORT
 # The report is written beside its final name and renamed at the end, so a
 # session that stops leaves none.
@@ -36,6 +96,12 @@ foreach name {NETLIST SPEF PARTITION_NETLIST PARTITION_SPEF SDC} {
 }
 foreach lib $::env(LIBS) {
   note [format "%-18s %s" liberty $lib]
+}
+note ""
+note "SPEF headers, expected *C_UNIT $expected_c_unit PF at the $corner corner:"
+dict for {name header} $spef_headers {
+  lassign $header design unit
+  note [format "  %-16s *DESIGN %-10s *C_UNIT %-8s %s" [string tolower $name] $design $unit $::env($name)]
 }
 
 # NETLISTS
@@ -232,6 +298,8 @@ proc row {figure value limit} {
 }
 
 row unannotated_drivers $unannotated_count <=$unannotated_limit
+row spef_c_unit_top [lindex [dict get $spef_headers SPEF] 2] ""
+row spef_c_unit_partition [lindex [dict get $spef_headers PARTITION_SPEF] 2] ""
 row constant_mismatches $mismatches <=0
 
 set setup_wns [sta::worst_slack -max]
@@ -366,11 +434,9 @@ foreach partition $partitions {
 
 # CLOCK ARRIVALS
 # Each register and SRAM clock pin gets the arrival of its active edge from
-# the clock's source, early and late, with the constraints' derates. The late
-# arrival is the insertion delay, and skew is the spread of the late arrivals
-# over every pin of the clock. report_clock_skew, quoted below for reference,
-# takes late launch against early capture with uncertainty, which reads far
-# wider than the arrivals spread.
+# the clock's source, early and late, with the constraints' derates. The
+# latest late arrival is the insertion delay. Clock gate pins are tree nodes
+# and are left out.
 proc active_edge {vertex} {
   set edges [$vertex out_edge_iterator]
   set active rise
@@ -419,21 +485,91 @@ proc clock_arrivals {clock} {
 proc spread {arrivals} {
   set low {}
   set high {}
-  set early 1e30
+  set first {}
   dict for {pin times} $arrivals {
-    lassign $times first last
-    if {$low eq "" || $last < [lindex [dict get $arrivals $low] 1]} {
+    lassign $times early late
+    if {$low eq "" || $late < [lindex [dict get $arrivals $low] 1]} {
       set low $pin
     }
-    if {$high eq "" || $last > [lindex [dict get $arrivals $high] 1]} {
+    if {$high eq "" || $late > [lindex [dict get $arrivals $high] 1]} {
       set high $pin
     }
-    set early [expr {min($early, $first)}]
+    if {$first eq "" || $early < [lindex [dict get $arrivals $first] 0]} {
+      set first $pin
+    }
   }
   set min [lindex [dict get $arrivals $low] 1]
   set max [lindex [dict get $arrivals $high] 1]
+  set early [lindex [dict get $arrivals $first] 0]
   set mean [expr {[tcl::mathop::+ {*}[lmap times [dict values $arrivals] { lindex $times 1 }]] / [dict size $arrivals]}]
-  list $min $max [expr {$max - $min}] $early $low $high $mean
+  list $min $max [expr {$max - $min}] $early $low $high $mean $first [expr {$max - $early}]
+}
+
+# The earliest early and the latest late pin share the tree down to one pin,
+# where their early and late arrivals differ by the derates alone. No check
+# between the two sees that part of the derated spread, and it is reported
+# as their CRPR.
+proc tree_path {pin name side} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set best {}
+  set paths [$vertex path_iterator [active_edge $vertex] $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp { (\S+) ([v^]) \(clock prop\)} [$path tag] -> source mark] || $source ne $name} {
+      continue
+    }
+    set at [$path arrival]
+    if {$best eq "" || ($side eq "max" ? $at > [lindex $best 0] : $at < [lindex $best 0])} {
+      set best [list $at $mark [lreverse [$path pins]]]
+    }
+  }
+  $paths finish
+  return $best
+}
+
+proc common_credit {name early_pin late_pin} {
+  lassign [tree_path $early_pin $name min] -> early_mark early_nodes
+  lassign [tree_path $late_pin $name max] -> late_mark late_nodes
+  set common ""
+  foreach early $early_nodes late $late_nodes {
+    if {$early eq "" || $late eq "" || [get_full_name $early] ne [get_full_name $late]} {
+      break
+    }
+    set common $early
+  }
+  if {$common eq ""} {
+    return [list 0.0 none]
+  }
+
+  # Pins of opposite active edges meet the common tree on opposite source
+  # edges, so the smaller credit of the two is taken.
+  set vertex [lindex [$common vertices] 0]
+  set credit ""
+  foreach edge_mark [lsort -unique [list $early_mark $late_mark]] {
+    set at {}
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp { (\S+) ([v^]) \(clock prop\)} [$path tag] -> source mark] && $source eq $name && $mark eq $edge_mark} {
+            dict lappend at $side,$edge [$path arrival]
+          }
+        }
+        $paths finish
+      }
+      if {[dict exists $at min,$edge] && [dict exists $at max,$edge]} {
+        set value [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}[dict get $at max,$edge]] - [tcl::mathfunc::min {*}[dict get $at min,$edge]]}]]
+        if {$credit eq "" || $value < $credit} {
+          set credit $value
+        }
+      }
+    }
+  }
+  if {$credit eq ""} {
+    error "$name has no early and late arrival at [get_full_name $common], where its earliest and latest pins part"
+  }
+  list $credit [get_full_name $common]
 }
 
 # Limits by clock name: insertion delay and skew
@@ -441,7 +577,9 @@ set clock_limits {core_clk {5.9 0.8} fb_clk* {3.0 0.5}}
 
 note ""
 note "CLOCK ARRIVALS"
-note "Late arrival of the active edge at every register and SRAM clock pin (ns)."
+note "Arrivals of the active edge at every register and SRAM clock pin (ns). Late arrivals"
+note "carry the 5% late derate, early arrivals the 5% early derate."
+set clock_figures {}
 foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set arrivals [clock_arrivals [lindex [get_clocks $name] 0]]
   note ""
@@ -449,10 +587,14 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     note "$name: no register"
     continue
   }
-  lassign [spread $arrivals] min max skew early low high mean
-  note "$name: [dict size $arrivals] pins, insertion [ns $max], skew [ns $skew], earliest early arrival [ns $early], mean late arrival [ns $mean]"
-  note "  min [ns $min] $low"
-  note "  max [ns $max] $high"
+  lassign [spread $arrivals] min max skew early low high mean first derated
+  lassign [common_credit $name $first $high] credit common
+  dict set clock_figures $name [list $skew $derated $credit $common $arrivals]
+  note "$name: [dict size $arrivals] pins, insertion [ns $max], late spread [ns $skew], derated spread [ns $derated], mean late arrival [ns $mean]"
+  note "  earliest late  [ns $min] $low"
+  note "  latest late    [ns $max] $high"
+  note "  earliest early [ns $early] $first"
+  note "  common tree to the earliest early and latest late pins ends at $common, [ns $credit] of derates"
 
   set insertion_limit ""
   set skew_limit ""
@@ -463,22 +605,24 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
   }
   row ${name}_insertion [ns $max] $insertion_limit
-  row ${name}_skew [ns $skew] $skew_limit
+  row ${name}_skew [ns $derated] $skew_limit
+  row ${name}_skew_late [ns $skew] ""
+  row ${name}_skew_crpr [ns $credit] ""
 
   set groups {}
   dict for {pin times} $arrivals {
     dict set groups [level_of $pin] $pin $times
     dict set groups [expr {[lindex $times 2] ? "SRAM" : "registers"}] $pin $times
   }
-  note [format "  %-10s %6s %8s %8s %8s %8s  %s" group pins min max spread mean "min pin, max pin"]
+  note [format "  %-10s %6s %8s %8s %8s %8s %8s %8s  %s" group pins min max spread mean early derated "min pin, max pin"]
   foreach group [concat $levels SRAM registers] {
     if {![dict exists $groups $group]} {
       continue
     }
     set part [dict get $groups $group]
-    lassign [spread $part] part_min part_max part_skew part_early part_low part_high part_mean
-    note [format "  %-10s %6d %8s %8s %8s %8s  %s, %s" $group [dict size $part] [ns $part_min] [ns $part_max] \
-      [ns $part_skew] [ns $part_mean] $part_low $part_high]
+    lassign [spread $part] part_min part_max part_skew part_early part_low part_high part_mean part_first part_derated
+    note [format "  %-10s %6d %8s %8s %8s %8s %8s %8s  %s, %s" $group [dict size $part] [ns $part_min] [ns $part_max] \
+      [ns $part_skew] [ns $part_mean] [ns $part_early] [ns $part_derated] $part_low $part_high]
   }
   if {[dict exists $groups registers]} {
     row ${name}_skew_registers [ns [lindex [spread [dict get $groups registers]] 2]] ""
@@ -490,10 +634,213 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   }
 }
 
+# CLOCK SKEW
+# The specification's skew limits are judged on the derated spread (Mimas-XPIC
+# constraints, section Clock skew). report_clock_skew pairs a launch with a
+# capture joined by a data path, clock gates included, and adds the
+# uncertainty, so it is parsed and quoted but not judged.
+proc clock_skew_report {check} {
+  with_output_to_variable text { report_clock_skew -$check -digits 3 }
+  set number {(-?\d+\.\d+)}
+  set found {}
+  set clock ""
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^Clock (\S+)$} $line -> clock]} {
+      dict set found $clock {uncertainty 0.0 internal 0.0}
+    } elseif {$clock ne "" && [regexp "^\\s*$number (source|target) latency (\\S+) (\[v^\])$" $line -> value end pin edge]} {
+      dict set found $clock $end $value
+      dict set found $clock ${end}_pin $pin
+    } elseif {$clock ne "" && [regexp "^\\s*$number (source|target) internal clock delay$" $line -> value]} {
+      dict set found $clock internal [expr {[dict get $found $clock internal] + $value}]
+    } elseif {$clock ne "" && [regexp "^\\s*$number clock uncertainty$" $line -> value]} {
+      dict set found $clock uncertainty $value
+    } elseif {$clock ne "" && [regexp "^\\s*$number CRPR$" $line -> value]} {
+      dict set found $clock crpr $value
+    } elseif {$clock ne "" && [regexp "^\\s*$number $check skew$" $line -> value]} {
+      dict set found $clock skew $value
+    } elseif {$clock ne "" && $line eq "No launch/capture paths found."} {
+      dict unset found $clock
+    } else {
+      error "unparsed line of report_clock_skew -$check: '$line'"
+    }
+  }
+  dict for {clock figures} $found {
+    foreach key {source target crpr skew} {
+      if {![dict exists $figures $key]} {
+        error "report_clock_skew -$check gives no $key for $clock"
+      }
+    }
+    set sum [expr {[dict get $figures source] + [dict get $figures target] + [dict get $figures internal] \
+      + [dict get $figures uncertainty] + [dict get $figures crpr]}]
+    if {abs($sum - [dict get $figures skew]) > 0.003} {
+      error "report_clock_skew -$check for $clock does not add up: [ns $sum] against [dict get $figures skew]"
+    }
+  }
+  list $found $text
+}
+
 note ""
-note "report_clock_skew, for reference"
-with_output_to_variable text { report_clock_skew -digits 3 }
-note $text
+note "CLOCK SKEW"
+note "late spread     latest minus earliest late arrival"
+note "derated spread  latest late minus earliest early arrival, which the specification's limit bounds"
+note "CRPR            derates on the tree common to the two pins of the derated spread"
+note "report setup    report_clock_skew -setup: late launch minus early capture, less CRPR, plus setup uncertainty"
+note "report hold     report_clock_skew -hold: early launch minus late capture, plus CRPR, less hold uncertainty"
+note ""
+lassign [clock_skew_report setup] setup_skews setup_text
+lassign [clock_skew_report hold] hold_skews hold_text
+note [format "%-10s %8s %8s %8s %8s %8s %8s" clock late derated CRPR setup hold limit]
+dict for {name figures} $clock_figures {
+  lassign $figures skew derated credit
+  set limit ""
+  foreach {pattern limits} $clock_limits {
+    if {[string match $pattern $name]} {
+      set limit [lindex $limits 1]
+    }
+  }
+  set reported {}
+  foreach check {setup hold} {
+    set skews [set ${check}_skews]
+    if {[dict exists $skews $name]} {
+      lappend reported [dict get $skews $name skew]
+      row ${name}_skew_report_$check [dict get $skews $name skew] ""
+    } else {
+      lappend reported none
+    }
+  }
+  note [format "%-10s %8s %8s %8s %8s %8s %8s" $name [ns $skew] [ns $derated] [ns $credit] {*}$reported $limit]
+}
+
+note ""
+note "Pairs of report_clock_skew (latencies in ns, the capture's negated as reported):"
+dict for {name figures} $clock_figures {
+  set arrivals [lindex $figures 4]
+  foreach check {setup hold} {
+    set skews [set ${check}_skews]
+    if {![dict exists $skews $name]} {
+      note "$name $check: no launch and capture pair"
+      continue
+    }
+    set pair [dict get $skews $name]
+    set kinds {}
+    foreach end {source target} {
+      set pin [dict get $pair ${end}_pin]
+      set kind "register"
+      if {![dict exists $arrivals $pin]} {
+        set kind "[get_property [[get_pins $pin] instance] ref_name], not a register or SRAM clock pin"
+      } elseif {[lindex [dict get $arrivals $pin] 2]} {
+        set kind SRAM
+      }
+      lappend kinds [format "%s %s %s (%s)" [expr {$end eq "source" ? "launch" : "capture"}] [dict get $pair $end] $pin $kind]
+    }
+    note "$name $check: [join $kinds {, }]"
+    note [format "  uncertainty %s, CRPR %s, skew %s, %s without the uncertainty" [dict get $pair uncertainty] \
+      [dict get $pair crpr] [dict get $pair skew] [ns [expr {[dict get $pair skew] - [dict get $pair uncertainty]}]]]
+  }
+}
+
+note ""
+note "report_clock_skew -setup"
+note [string trimright $setup_text]
+note ""
+note "report_clock_skew -hold"
+note [string trimright $hold_text]
+
+# WORST ENDPOINTS
+# A path is placed by where it starts and ends. A bound between unrelated
+# clocks is a crossing wherever it lies.
+proc path_class {end clocks} {
+  set from [level_of [get_full_name [get_property $end startpoint]]]
+  set to [level_of [get_full_name [get_property $end endpoint]]]
+  if {[$end path_group_name] eq "path delay" && [lindex $clocks 0] ne [lindex $clocks 1]} {
+    return crossing
+  }
+  if {$from eq $to} {
+    return [expr {$from eq "top" ? "top" : "partition"}]
+  }
+  if {$from eq "top"} {
+    return "top to partition"
+  }
+  if {$to eq "top"} {
+    return "partition to top"
+  }
+  return "partition to partition"
+}
+
+proc csv_field {text} {
+  if {[regexp {[,"\n]} $text]} {
+    return "\"[string map {\" \"\"} $text]\""
+  }
+  return $text
+}
+
+set worst_count 10
+set path_rows {}
+note ""
+note "WORST ENDPOINTS"
+note "The $worst_count worst endpoints of each check. Classes: partition (start and end in one instance),"
+note "top, top to partition, partition to top, crossing (a bound between unrelated clocks). The last"
+note "column lists the levels that the path passes, in order."
+foreach side {max min} {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set path_ends [find_timing_paths -path_delay $side -group_path_count $worst_count -endpoint_path_count 1 -sort_by_slack]
+  set path_ends [lrange [lsort -real -index 0 [lmap end $path_ends { list [get_property $end slack] $end }]] 0 [expr {$worst_count - 1}]]
+  if {[llength $path_ends] < $worst_count} {
+    error "only [llength $path_ends] $check endpoints have a constrained path"
+  }
+  note ""
+  note "$check"
+  note [format "%4s %8s  %-18s %-9s %-13s %-20s %s" rank slack class check group clocks "startpoint -> endpoint (levels)"]
+  set rank 0
+  set first_of_class {}
+  foreach item $path_ends {
+    lassign $item slack end
+    incr rank
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+
+    # An unclocked start has no clock to name.
+    set clocks {}
+    foreach property {startpoint_clock endpoint_clock} {
+      set clock ""
+      catch { set clock [get_name [get_property $end $property]] }
+      lappend clocks $clock
+    }
+    set class [path_class $end $clocks]
+    set nodes [lmap node [lreverse [[$end path] pins]] { get_full_name $node }]
+    set through {}
+    foreach node [lrange $nodes [lsearch -exact $nodes $start] end] {
+      set level [level_of $node]
+      if {[lindex $through end] ne $level} {
+        lappend through $level
+      }
+    }
+    set role [$end check_role]
+    note [format "%4d %8s  %-18s %-9s %-13s %-20s %s -> %s (%s)" $rank [ns $slack] $class $role [$end path_group_name] \
+      [join $clocks " to "] $start $finish [join $through " "]]
+    lappend path_rows [join [lmap field [list $mode $corner $check $rank [ns $slack] $class $role [$end path_group_name] \
+      {*}$clocks $start $finish [join $through " "]] { csv_field $field }] ,]
+    if {![dict exists $first_of_class $class]} {
+      dict set first_of_class $class [list $start $finish]
+    }
+  }
+  dict for {class pins} $first_of_class {
+    lassign $pins start finish
+    set ports [get_ports -quiet $start]
+    set from [expr {[llength $ports] ? [list -from $ports] : [list -through [get_pins $start]]}]
+    set ports [get_ports -quiet $finish]
+    set to [expr {[llength $ports] ? $ports : [get_pins $finish]}]
+    with_output_to_variable text {
+      report_checks {*}$from -to $to -path_delay $side -fields {slew cap} -digits 3
+    }
+    note ""
+    note "worst $check path of class $class"
+    note [string trimright $text]
+  }
+}
 
 # WORST PATHS
 note ""
@@ -505,23 +852,28 @@ note $text
 
 # SUMMARY
 # Rows of this mode and corner replace those of an earlier session.
-set kept {}
-if {[file exists $::env(SUMMARY)]} {
-  set file [open $::env(SUMMARY)]
-  foreach line [lrange [split [string trimright [read $file] \n] \n] 1 end] {
-    if {[lrange [split $line ,] 0 1] ne [list $mode $corner]} {
-      lappend kept $line
+proc merge_rows {path header rows} {
+  set kept {}
+  if {[file exists $path]} {
+    set file [open $path]
+    foreach line [lrange [split [string trimright [read $file] \n] \n] 1 end] {
+      if {[lrange [split $line ,] 0 1] ne [list $::mode $::corner]} {
+        lappend kept $line
+      }
     }
+    close $file
+  }
+  set file [open $path.part w]
+  puts $file $header
+  foreach line [list {*}$kept {*}$rows] {
+    puts $file $line
   }
   close $file
+  file rename -force $path.part $path
 }
-set file [open $::env(SUMMARY).part w]
-puts $file "mode,corner,figure,value,limit,verdict"
-foreach line [list {*}$kept {*}$rows] {
-  puts $file $line
-}
-close $file
-file rename -force $::env(SUMMARY).part $::env(SUMMARY)
+
+merge_rows $::env(SUMMARY) "mode,corner,figure,value,limit,verdict" $rows
+merge_rows $::env(PATHS) "mode,corner,check,rank,slack,class,role,path_group,start_clock,end_clock,startpoint,endpoint,levels" $path_rows
 
 note ""
 note "run time [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"

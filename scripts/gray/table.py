@@ -1,18 +1,19 @@
 #!/usr/bin/env python3
 import csv
+import hashlib
 import math
-import re
 import sys
 from pathlib import Path
 
 CORNERS = ("slow", "fast")
 BITS = 4
+LANES = 4
 DELAY_LIMIT = 5.0
 SKEW_LIMIT = 1.0
-COLUMNS = ["corner", "database", "parasitics", "bus", "launch clock", "capture clock", "bit",
-           "launch register", "first stage", "launch to first stage (ns)", "late arrival (ns)",
-           "early arrival (ns)"]
-REPOSITORY = Path(__file__).resolve().parents[2]
+COLUMNS = ["corner", "netlist", "partition netlist", "parasitics", "partition parasitics", "instance", "bus", "launch clock",
+           "capture clock", "bit", "launch register", "first stage", "launch clock arrival (ns)",
+           "data path (ns)", "late arrival (ns)", "early arrival (ns)"]
+TIMES = COLUMNS[-4:]
 
 
 def fail(message):
@@ -54,7 +55,7 @@ def read_corner(folder, corner):
         if not row["bit"].isdigit():
             fail(f"{where}: bit {row['bit']!r} is not an index")
         row["bit"] = int(row["bit"])
-        for column in COLUMNS[-3:]:
+        for column in TIMES:
             row[column] = time_ns(row[column], where)
         if row["early arrival (ns)"] > row["late arrival (ns)"]:
             fail(f"{where}: early arrival after the late one")
@@ -64,40 +65,40 @@ def read_corner(folder, corner):
     return bits
 
 
-# FIGURES PER BUS
+# FIGURES PER BUS AND INSTANCE
 # The skew is taken the conservative way: the latest late arrival over the
 # bits less the earliest early arrival, so that one bit's own spread counts.
 def bus_figures(bits, corner):
     buses = {}
     for row in bits:
-        key = (row["bus"], row["launch clock"], row["capture clock"])
+        key = (row["bus"], row["instance"])
         buses.setdefault(key, []).append(row)
     figures = {}
     for key, rows in buses.items():
         indices = sorted(row["bit"] for row in rows)
         if indices != list(range(BITS)):
-            fail(f"{key[0]}, {corner}: bits {indices}, a Gray pointer has bits 0 to {BITS - 1}")
+            fail(f"{key[1]} {key[0]}, {corner}: bits {indices}, a Gray pointer has bits 0 to {BITS - 1}")
+        clocks = {(row["launch clock"], row["capture clock"]) for row in rows}
+        if len(clocks) != 1:
+            fail(f"{key[1]} {key[0]}, {corner}: bits on different clocks {sorted(clocks)}")
         figures[key] = {
-            "delay": max(row["launch to first stage (ns)"] for row in rows),
+            "clocks": clocks.pop(),
+            "delay": max(row["late arrival (ns)"] for row in rows),
             "skew": max(row["late arrival (ns)"] for row in rows) - min(row["early arrival (ns)"] for row in rows),
         }
+    names = sorted({key[0] for key in figures})
+    for name in names:
+        lanes = sorted(key[1] for key in figures if key[0] == name)
+        if len(lanes) != LANES:
+            fail(f"{name}, {corner}: found in {len(lanes)} instances ({', '.join(lanes)}), {LANES} expected")
     return figures
 
 
-# SYNCHRONIZERS OF THE TOP
-# The table covers the partition alone. A synchronizer wider than one bit at
-# the top would be a Gray bus that it misses.
-def top_multibit_synchronizers():
-    found = []
-    for path in sorted((REPOSITORY / "rtl" / "top").glob("*.sv")):
-        text = path.read_text()
-        for match in re.finditer(r"\bxpic_sync\b(.*?);", text, re.S):
-            width = re.search(r"\.WIDTH\s*\(\s*([^)\s]+)\s*\)", match.group(1))
-            if width and width.group(1) not in ("1", "1'b1"):
-                found.append(f"{path.name}: xpic_sync with WIDTH {width.group(1)}")
-        if re.search(r"gray", text, re.I):
-            found.append(f"{path.name}: names a Gray signal")
-    return found
+def digest(path):
+    try:
+        return hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]
+    except OSError as error:
+        fail(f"cannot read the input {path}: {error}")
 
 
 def rst_table(rows):
@@ -114,33 +115,42 @@ def main():
     folder, output = sys.argv[1], Path(sys.argv[2])
 
     bits = {corner: read_corner(folder, corner) for corner in CORNERS}
-    sources = {(row["database"], row["parasitics"]) for rows in bits.values() for row in rows}
-    if len(sources) != 1:
-        fail(f"the corners were timed on different databases: {sorted(sources)}")
-    database, parasitics = sources.pop()
+    netlists = {(row["netlist"], row["partition netlist"]) for rows in bits.values() for row in rows}
+    if len(netlists) != 1:
+        fail(f"the corners were timed on different netlists: {sorted(netlists)}")
+    netlists = netlists.pop()
+    parasitics = {}
+    for corner, rows in bits.items():
+        files = {(row["parasitics"], row["partition parasitics"]) for row in rows}
+        if len(files) != 1:
+            fail(f"corner {corner} mixes parasitics: {sorted(files)}")
+        parasitics[corner] = files.pop()
 
     figures = {corner: bus_figures(rows, corner) for corner, rows in bits.items()}
-    buses = sorted(figures[CORNERS[0]], key=lambda key: key[0], reverse=True)
+    keys = sorted(figures[CORNERS[0]], key=lambda key: (key[0] != "write pointer", key[0], key[1]))
     for corner in CORNERS[1:]:
-        if set(figures[corner]) != set(buses):
-            fail(f"corners {CORNERS[0]} and {corner} list different buses")
-
-    extra = top_multibit_synchronizers()
-    if extra:
-        fail("the top has a synchronizer that the table does not cover: " + "; ".join(extra))
+        if set(figures[corner]) != set(keys):
+            fail(f"corners {CORNERS[0]} and {corner} list different buses or instances")
 
     misses = []
-    rows = [["bus", "from, to", "corner", "launch to first stage (ns)", "skew (ns)"]]
-    for bus in buses:
-        name, launch, capture = bus
+    rows = [["bus", "instance", "from, to", "corner", "launch to first stage (ns)", "skew (ns)"]]
+    for key in keys:
+        name, instance = key
         for corner in CORNERS:
-            figure = figures[corner][bus]
-            rows.append([name, f"``{launch}``, ``{capture}``", corner,
+            figure = figures[corner][key]
+            launch, capture = figure["clocks"]
+            rows.append([name, f"``{instance}``", f"``{launch}``, ``{capture}``", corner,
                          f"{figure['delay']:.3f}", f"{figure['skew']:.3f}"])
             if figure["delay"] > DELAY_LIMIT:
-                misses.append(f"{name}, {corner}: launch to first stage {figure['delay']:.3f} ns, over {DELAY_LIMIT} ns")
+                misses.append(f"{instance} {name}, {corner}: launch to first stage {figure['delay']:.3f} ns, over {DELAY_LIMIT} ns")
             if figure["skew"] > SKEW_LIMIT:
-                misses.append(f"{name}, {corner}: skew {figure['skew']:.3f} ns, over {SKEW_LIMIT} ns")
+                misses.append(f"{instance} {name}, {corner}: skew {figure['skew']:.3f} ns, over {SKEW_LIMIT} ns")
+
+    inputs = [["file", "corner", "SHA-256, first 12 digits"]]
+    inputs += [[f"``{path}``", "both", digest(path)] for path in netlists]
+    for corner in CORNERS:
+        for path in parasitics[corner]:
+            inputs.append([f"``{path}``", corner, digest(path)])
 
     text = [
         "Gray pointer buses",
@@ -148,35 +158,46 @@ def main():
         "",
         "The elastic buffer of each lane carries two 4-bit Gray pointers between",
         "the lane clock and the core clock, each through a two-stage synchronizer.",
-        "The figures below are timed on the routed partition with its extracted",
-        "parasitics and the functional constraints, one corner at a time. The",
-        "partition is hardened once and placed four times (``u_beam0`` to",
-        "``u_beam3``), so every row holds for all four lanes. The top has no Gray",
-        "bus, because each of its synchronizers carries a single bit.",
+        "The partition is placed four times, so the chip holds eight Gray buses.",
+        "The figures below are timed on the flat chip, with the routed netlists of",
+        "the top and the partition, the top's functional constraints and the",
+        "partition's exceptions, one corner a session (slow and fast). Each level",
+        "is annotated with its own extraction of that corner, and every partition",
+        "instance with the partition's. Clocks are propagated through the top's",
+        "tree and the partition's, so the top's clock arrivals count.",
         "",
     ]
     text += rst_table(rows)
     text += [
         "",
-        "Launch to first stage is the longest data path of the bus bits, from the",
-        "clock pin of the launching flip-flop to the D pin of the first stage,",
-        "clock-to-Q included and clock latency left out, as the bound",
-        "``set_max_delay -ignore_clock_latency`` of the constraints measures it.",
-        "The skew is the latest late arrival at the first stages' D pins less the",
-        "earliest early arrival, over the bus bits and over rising and falling",
-        "data. Both arrivals count from the source edge of the launching clock",
-        "through the routed clock tree, with the derates of the constraints, so a",
-        "spread between the launching flip-flops' clocks counts as skew. One",
-        "extraction serves both corners. The specification's limits are",
+        "Launch to first stage is the latest arrival at the first stages' D pins,",
+        "counted from the source edge of the launching clock at the chip's port,",
+        "so it holds the launch clock's insertion delay, the clock-to-Q and the",
+        "wire and cells up to the synchronizer. The skew is the latest late",
+        "arrival at the first stages' D pins less the earliest early arrival, over",
+        "the four bits and over rising and falling data, with the derates of the",
+        "constraints. A spread between the launching flip-flops' clocks therefore",
+        "counts as skew. The specification's limits are",
         f"{DELAY_LIMIT:.1f} ns and {SKEW_LIMIT:.1f} ns at both corners.",
         "",
-        "Generated by ``scripts/gray/table.py`` from",
-        f"``{database}`` and ``{parasitics}``.",
+        "The figures were timed on these netlists and parasitics:",
+        "",
+    ]
+    text += rst_table(inputs)
+    text += [
+        "",
+        "This file is generated by ``make check-gray`` (``flow/gray_table.tcl``",
+        "and ``scripts/gray/table.py``) and is not edited by hand.",
     ]
     output.write_text("\n".join(text) + "\n")
 
-    for row in rows[1:]:
-        print(f"{row[0]:14s} {row[2]:5s} launch to first stage {row[3]} ns, skew {row[4]} ns")
+    for corner in CORNERS:
+        for name in dict.fromkeys(key[0] for key in keys):
+            mine = {key: value for key, value in figures[corner].items() if key[0] == name}
+            delay_key = max(mine, key=lambda key: mine[key]["delay"])
+            skew_key = max(mine, key=lambda key: mine[key]["skew"])
+            print(f"{name:14s} {corner:5s} worst launch to first stage {mine[delay_key]['delay']:.3f} ns "
+                  f"({delay_key[1]}), worst skew {mine[skew_key]['skew']:.3f} ns ({skew_key[1]})")
     if misses:
         for miss in misses:
             print(f"FAIL: {miss}", file=sys.stderr)

@@ -7,7 +7,13 @@ from pathlib import Path
 
 TARGET_YEARS = 1000.0
 YEAR = 365.25 * 24 * 3600
+CORNER = "slow"
 CROSSINGS = Path(__file__).resolve().parent / "crossings.csv"
+TOP = "xpic_top"
+PARTITION = "xpic_beam"
+RESOLUTION_COLUMNS = ["corner", "crossing", "instance", "bit", "first stage", "cell", "clock", "period (ns)",
+                      "launch clock arrival (ns)", "stage to stage (ns)", "capture clock arrival (ns)",
+                      "reconvergence (ns)", "setup (ns)", "uncertainty (ns)", "resolution time (ns)"]
 
 
 def fail(message):
@@ -19,6 +25,16 @@ def positive(value, name):
     if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0:
         fail(f"{name} is not a positive number: {value!r}")
     return float(value)
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except (TypeError, ValueError):
+        fail(f"{where}: {text!r} is not a number")
+    if not math.isfinite(value):
+        fail(f"{where}: {text!r} is not a number")
+    return value
 
 
 # CONSTANTS
@@ -34,22 +50,86 @@ def load_constants(path):
     for cell, values in cells.items():
         if not isinstance(values, dict):
             fail(f"{cell}: no constants")
-        loaded[cell] = {key: positive(values.get(key), f"{cell} {key}")
-                        for key in ("tau_ps", "T0_ps", "clock_to_q_ns", "setup_ns")}
+        loaded[cell] = {key: positive(values.get(key), f"{cell} {key}") for key in ("tau_ps", "T0_ps")}
     return constants, loaded
 
 
-# MYERS 9.8 WITH THE RESOLUTION TIME OF 9.9
-# Every stage after the first adds one period less the clock-to-Q of the
-# stage and the setup of the next. The last stage gets no resolution time.
-def mtbf_seconds(cell, period_ns, rate, stages):
-    per_stage = period_ns - cell["clock_to_q_ns"] - cell["setup_ns"]
-    if per_stage <= 0:
-        return per_stage, 0.0
-    resolution = (stages - 1) * per_stage
-    exponent = resolution * 1e3 / cell["tau_ps"]
-    log_mtbf = math.log(period_ns * 1e-9) + exponent - math.log(cell["T0_ps"] * 1e-12 * rate)
-    return per_stage, log_mtbf
+# CROSSINGS
+def load_crossings():
+    try:
+        rows = list(csv.DictReader(CROSSINGS.open()))
+    except OSError as error:
+        fail(f"cannot read {CROSSINGS}: {error}")
+    if not rows:
+        fail(f"{CROSSINGS} has no crossings")
+    crossings = {}
+    for number_, row in enumerate(rows, start=2):
+        try:
+            name = row["crossing"].strip()
+            crossing = {
+                "level": row["level"].strip(),
+                "destination": row["destination clock"].strip(),
+                "period": positive(float(row["destination period (ns)"]), f"line {number_} period"),
+                "rate": positive(float(row["lambda (1/s)"]), f"line {number_} lambda"),
+                "stages": int(row["stages"]),
+            }
+            if not row["lambda reason"].strip():
+                raise ValueError("no reason for lambda")
+        except (KeyError, ValueError, TypeError, AttributeError) as error:
+            fail(f"{CROSSINGS.name} line {number_} cannot be computed: {error}")
+        if crossing["level"] not in (TOP, PARTITION):
+            fail(f"{name}: level {crossing['level']!r} is neither {TOP} nor {PARTITION}")
+        if crossing["stages"] != 2:
+            fail(f"{name}: {crossing['stages']} stages, the routed database gives the first to second stage only")
+        if name in crossings:
+            fail(f"{name} is listed twice")
+        crossings[name] = crossing
+    return crossings
+
+
+# RESOLUTION TIMES OF THE ROUTED DATABASE
+# A synchronizer of several bits (a Gray pointer) is one crossing, so its
+# weakest bit stands for it.
+def load_resolution(path, crossings):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not lines:
+        fail(f"{path} is empty")
+    found = {}
+    for line_number, fields in enumerate(csv.reader(lines), start=1):
+        where = f"{Path(path).name} line {line_number}"
+        if line_number == 1:
+            if fields != RESOLUTION_COLUMNS:
+                fail(f"{where}: header is not {','.join(RESOLUTION_COLUMNS)}")
+            continue
+        if len(fields) != len(RESOLUTION_COLUMNS) or any(not field.strip() for field in fields):
+            fail(f"{where}: cannot parse {lines[line_number - 1]!r}")
+        row = dict(zip(RESOLUTION_COLUMNS, fields))
+        if row["corner"] != CORNER:
+            fail(f"{where}: corner {row['corner']}, resolution times are taken at the {CORNER} corner")
+        crossing = crossings.get(row["crossing"])
+        if crossing is None:
+            fail(f"{where}: crossing {row['crossing']!r} is not in {CROSSINGS.name}")
+        period = number(row["period (ns)"], where)
+        if abs(period - crossing["period"]) > 1e-3:
+            fail(f"{where}: {row['clock']} has a {period} ns period, {CROSSINGS.name} gives {crossing['period']} ns")
+        resolution = number(row["resolution time (ns)"], where)
+        key = (row["crossing"], row["instance"])
+        if key not in found or resolution < found[key]["resolution"]:
+            found[key] = {"resolution": resolution, "bit": row["bit"], "cell": row["cell"], "clock": row["clock"],
+                          "path": number(row["stage to stage (ns)"], where)}
+    return found
+
+
+def mtbf_log_seconds(cell, period_ns, rate, resolution_ns):
+    return math.log(period_ns * 1e-9) + resolution_ns * 1e3 / cell["tau_ps"] - math.log(cell["T0_ps"] * 1e-12 * rate)
+
+
+def needed_ns(cell, period_ns, rate):
+    return cell["tau_ps"] * 1e-3 * (math.log(TARGET_YEARS * YEAR) - math.log(period_ns * 1e-9)
+                                    + math.log(cell["T0_ps"] * 1e-12 * rate))
 
 
 def years_text(log_years):
@@ -59,61 +139,58 @@ def years_text(log_years):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: table.py CONSTANTS.json")
+    if len(sys.argv) != 3:
+        fail("usage: table.py CONSTANTS.json RESOLUTION.csv")
     constants, cells = load_constants(sys.argv[1])
+    crossings = load_crossings()
+    measured = load_resolution(sys.argv[2], crossings)
 
-    try:
-        rows = list(csv.DictReader(CROSSINGS.open()))
-    except OSError as error:
-        fail(f"cannot read {CROSSINGS}: {error}")
-    if not rows:
-        fail(f"{CROSSINGS} has no crossings")
+    # Every crossing must have a measured path in every instance of its level.
+    lanes = sorted({instance for (_, instance) in measured if instance != "top"})
+    for name, crossing in crossings.items():
+        instances = sorted(instance for (crossing_name, instance) in measured if crossing_name == name)
+        expected = lanes if crossing["level"] == PARTITION else ["top"]
+        if not instances:
+            fail(f"{name}: no measured stage-to-stage path in {sys.argv[2]}")
+        if instances != expected or not expected:
+            fail(f"{name}: measured in {instances}, expected {expected}")
 
     print(f"corner {constants.get('corner', '?')}, target {TARGET_YEARS:,.0f} years per crossing")
     for name, cell in cells.items():
-        print(f"{name}: tau {cell['tau_ps']:.1f} ps, T0 {cell['T0_ps']:.3g} ps, "
-              f"clock-to-Q {cell['clock_to_q_ns']:.3f} ns, setup {cell['setup_ns']:.3f} ns")
+        print(f"{name}: tau {cell['tau_ps']:.1f} ps, T0 {cell['T0_ps']:.3g} ps")
+    print(f"resolution times from {sys.argv[2]}")
     print()
-    header = f"{'crossing':42s} {'to':9s} {'T ns':>5s} {'lambda':>8s} {'stages':>6s} {'t_a ns':>7s} {'MTBF years':>11s}  worst cell"
+    header = (f"{'crossing':42s} {'instance':8s} {'to':9s} {'T ns':>5s} {'lambda':>8s} {'t_a ns':>7s} "
+              f"{'needs ns':>8s} {'MTBF years':>11s}  routed cell, worst constants")
     print(header)
     print("-" * len(header))
 
     failures = []
     total_rate = 0.0
-    for number, row in enumerate(rows, start=2):
-        try:
-            name = row["crossing"].strip()
-            destination = row["destination clock"].strip()
-            period = positive(float(row["destination period (ns)"]), f"line {number} period")
-            rate = positive(float(row["lambda (1/s)"]), f"line {number} lambda")
-            stages = int(row["stages"])
-            if not row["lambda reason"].strip():
-                raise ValueError("no reason for lambda")
-        except (KeyError, ValueError, TypeError, AttributeError) as error:
-            fail(f"{CROSSINGS.name} line {number} cannot be computed: {error}")
-        if stages < 2:
-            fail(f"{name}: {stages} stages, a synchronizer needs two or more")
-
-        worst_cell = None
-        for cell_name, cell in cells.items():
-            per_stage, log_mtbf = mtbf_seconds(cell, period, rate, stages)
-            if per_stage <= 0:
-                fail(f"{name}: {cell_name} leaves no resolution time in a {period} ns period")
-            if worst_cell is None or log_mtbf < worst_cell[2]:
-                worst_cell = (cell_name, per_stage, log_mtbf)
-        cell_name, per_stage, log_mtbf = worst_cell
+    worst = {}
+    for (name, instance), result in measured.items():
+        crossing = crossings[name]
+        cell_name = min(cells, key=lambda cell: mtbf_log_seconds(cells[cell], crossing["period"], crossing["rate"],
+                                                                 result["resolution"]))
+        cell = cells[cell_name]
+        log_mtbf = mtbf_log_seconds(cell, crossing["period"], crossing["rate"], result["resolution"])
         log_years = (log_mtbf - math.log(YEAR)) / math.log(10)
-        lanes = 4 if "each lane" in name else 1
-        total_rate += lanes * math.exp(-log_mtbf) if log_mtbf < 700 else 0.0
-        print(f"{name:42s} {destination:9s} {period:5.2f} {rate:8.3g} {stages:6d} "
-              f"{(stages - 1) * per_stage:7.2f} {years_text(log_years):>11s}  {cell_name}")
+        needed = needed_ns(cell, crossing["period"], crossing["rate"])
+        total_rate += math.exp(-log_mtbf) if log_mtbf < 700 else 0.0
+        print(f"{name:42s} {instance:8s} {result['clock']:9s} {crossing['period']:5.2f} {crossing['rate']:8.3g} "
+              f"{result['resolution']:7.3f} {needed:8.3f} {years_text(log_years):>11s}  {result['cell']}, {cell_name}")
         if log_years < math.log10(TARGET_YEARS):
-            failures.append(f"{name}: MTBF {years_text(log_years)} years")
+            failures.append(f"{name}, {instance}: t_a {result['resolution']:.3f} ns, MTBF {years_text(log_years)} years")
+        if name not in worst or log_years < worst[name][1]:
+            worst[name] = (instance, log_years, result["resolution"], needed)
 
     print()
+    print("worst instance of each crossing")
+    for name, (instance, log_years, resolution, needed) in worst.items():
+        print(f"{name:42s} {instance:8s} t_a {resolution:6.3f} ns, needs {needed:6.3f} ns, {years_text(log_years)} years")
+    print()
     if total_rate > 0:
-        print(f"all crossings together, lanes counted four times: {years_text(math.log10(1 / total_rate / YEAR))} years")
+        print(f"all {len(measured)} crossing instances together: {years_text(math.log10(1 / total_rate / YEAR))} years")
     if failures:
         for failure in failures:
             print(f"FAIL: {failure}, under {TARGET_YEARS:,.0f} years", file=sys.stderr)
