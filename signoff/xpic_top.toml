@@ -59,14 +59,6 @@ stage = "layout"
 reason = "the top's own chains are swapped in and stitched after the floorplan"
 
 # CROSSINGS
-# RENAMED REGISTERS
-# The netlist names each bit of an unpacked array by element and bit, which
-# the RTL check does not pair with the RTL's array. Equivalence of the final
-# netlist with the RTL is proved separately (make check-eq).
-[[retimed]]
-registers = ["u_cobeam.*", "u_deskew_ctrl.*"]
-reason = "unpacked arrays (products, partial sums, lane order) are named by element and bit in the netlist; the final netlist is proved equal to the RTL by the equivalence run of make check-eq"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]

@@ -105,7 +105,7 @@ module xpic_cobeam (
   // 1 right) and the I part of the weight, then its Q part in the next cycle.
   logic signed [11:0] weight_term [16];
   logic signed [11:0] sample_term [16];
-  logic signed [23:0] product [16];
+  logic [15:0][23:0] product;        // signed products
 
   for (genvar b = 0; b < 4; b++) begin : g_beam
     for (genvar s = 0; s < 2; s++) begin : g_side
@@ -133,7 +133,7 @@ module xpic_cobeam (
   // PARTIAL SUMS
   // In the cycle after the weight I parts the products are wI*uI and wI*uQ.
   // The rounding offset 1024 fills the low bits of 2048*u.
-  logic signed [24:0] partial [4][2];
+  logic [3:0][1:0][24:0] partial;    // signed, beam b and component c
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +145,8 @@ module xpic_cobeam (
       for (int b = 0; b < 4; b++) begin
         for (int c = 0; c < 2; c++) begin
           partial[b][c] <= 25'(signed'({sample[b][12*c +: 12], 11'h400}))
-                           - 25'(product[4*b+c])
-                           - 25'(product[4*b+2+c]);
+                           - 25'($signed(product[4*b+c]))
+                           - 25'($signed(product[4*b+2+c]));
         end
       end
     end
@@ -158,8 +158,8 @@ module xpic_cobeam (
     logic signed [25:0] sum_i;
     logic signed [25:0] sum_q;
 
-    assign sum_i = 26'(partial[b][0]) + 26'(product[4*b+1]) + 26'(product[4*b+3]);
-    assign sum_q = 26'(partial[b][1]) - 26'(product[4*b]) - 26'(product[4*b+2]);
+    assign sum_i = 26'($signed(partial[b][0])) + 26'($signed(product[4*b+1])) + 26'($signed(product[4*b+3]));
+    assign sum_q = 26'($signed(partial[b][1])) - 26'($signed(product[4*b])) - 26'($signed(product[4*b+2]));
     assign sum_data[26*(2*b) +: 26] = sum_i;
     assign sum_data[26*(2*b+1) +: 26] = sum_q;
   end

@@ -84,7 +84,7 @@ module xpic_deskew_ctrl #(
   logic       full_waiting;
   logic       others_drained;
   logic [3:0] no_header;
-  logic [3:0] older [4];                // older[i][j]: lane i holds an older frame than lane j
+  logic [3:0][3:0] older;               // older[i][j]: lane i holds an older frame than lane j
   logic [3:0] oldest;
 
   always_ff @(posedge clk or negedge rst_n) begin
