@@ -252,13 +252,30 @@ route-check-%:
 	  || { grep -E '^(FAULT|Error|ERROR)' build/$*/route_check.log | tail -30; exit 1; }
 	@grep -E '^(route check|routed slack)' build/$*/route_check.log
 
-# 7 FINAL DATABASE
-build/%/final.stamp: flow/final.tcl $(LATE_INPUTS) build/%/6_route.odb FORCE
+# 7 ECO
+# The routed layout is timed on sign-off's own parasitics at sign-off's
+# corners in both modes, and repaired only where they show violations. A
+# clean layout is passed on unchanged.
+build/%/7_eco.stamp: flow/eco.tcl flow/extract.tcl $(ECO_SETTINGS) $(LATE_INPUTS) $(RCX_RULES) build/%/6_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(RC_TOOL) $(RC_SCALES) $(call libs,$*) $(call fast_libs,$*))
+
+build/%/7_eco.odb: build/%/7_eco.stamp
+	@echo "ECO of $*"
+	@DEF=build/$*/6_route.def MACRO_LEFS="$(MACRO_LEFS_$*)" OUT=build/$*/6_route_rc RC_SCALES="$(RC_SCALES)" \
+	  $(RC_TOOL) flow/extract.tcl > build/$*/6_route_rc.log 2>&1 || { tail -30 build/$*/6_route_rc.log; exit 1; }
+	@$(late_env) IN=build/$*/6_route.odb OUT=build/$*/7_eco SPEF_DIR=build/$*/6_route_rc \
+	  RC_TOOL="$(RC_TOOL)" RC_SCALES="$(RC_SCALES)" ECO_SETTINGS=$(ECO_SETTINGS) \
+	  $(PNR_TOOL) flow/eco.tcl > build/$*/7_eco.log 2>&1 || { tail -30 build/$*/7_eco.log; exit 1; }
+	@touch build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco_changes.rpt
+	@grep -E '^eco:' build/$*/7_eco.log
+
+# 8 FINAL DATABASE
+build/%/final.stamp: flow/final.tcl $(LATE_INPUTS) build/%/7_eco.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(call libs,$*) $(call fast_libs,$*))
 
 build/%/final.odb: build/%/final.stamp
 	@echo "final database of $*"
-	@$(late_env) IN=build/$*/6_route.odb OUT=build/$*/final \
+	@$(late_env) IN=build/$*/7_eco.odb OUT=build/$*/final \
 	  $(PNR_TOOL) flow/final.tcl > build/$*/final.log 2>&1 || { tail -30 build/$*/final.log; exit 1; }
 	@touch build/$*/final.odb build/$*/final.def build/$*/final.v build/$*/final.spef
 	@grep -E '^(fill|wns|tns|hold|utilization)' build/$*/final.log || true

@@ -44,3 +44,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Detailed routing starts only from a global route within this reach
 set route_entry_wns -0.15
 set route_entry_hold -0.05
+
+# ECO
+# Only the nets that the ECO touches are routed again, so its repair on
+# sign-off's parasitics keeps less in hand than the route stage.
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03

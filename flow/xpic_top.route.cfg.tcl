@@ -60,3 +60,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # stands lower here and the extracted slack decides.
 set route_entry_wns -0.25
 set route_entry_hold -0.05
+
+# ECO
+# Only the nets that the ECO touches are routed again, so its repair on
+# sign-off's parasitics keeps less in hand than the route stage.
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03
