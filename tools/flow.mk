@@ -33,6 +33,10 @@ IMAGE_TOOL := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash 
 # constraints in every stage from the tree on
 export PNR_SETTINGS := tools/pnr_settings.tcl
 
+# Options of timing repair in the ECO stage that only the place-and-route
+# tool has
+export ECO_SETTINGS := tools/eco_settings.tcl
+
 # The constraints source the sign-off helper for port budgets.
 export SDC_HELPERS := /opt/signoff
 
