@@ -56,11 +56,13 @@ Flat timing on the same databases, before and after:
 
 The worst flat setup path (+0.002 ns) is inside the top, from the co-beam
 products to the DAC output, and reads 0.1 ns less than sign-off's top run.
-Two causes add. The output budget counts from the mean ``core_clk`` arrival,
-which flat timing takes over every register of the chip and the top's
-sign-off over the top's own registers and the partitions' clock pins. And
-sign-off times the partitions by their timing views, not their netlists.
-Both readings pass, and the lower one is reported.
+The cause is the cell library. Sign-off reads the platform's copy of the
+kit's standard cell Liberty (revision 0.1.3), and the flow and every project
+check read the kit's own (revision 0.1.4), which is slower. Timed with the
+platform's copy on the same parasitics, the partition's routed database gave
+sign-off's figures exactly (setup +0.434 ns at slow, hold +0.043 ns at fast),
+and +0.200 ns and +0.035 ns with the kit's. The project's figures are
+therefore the lower of the two, and both pass.
 
 The Gray bus table and the MTBF resolution times moved to the flat chip in the
 same change. The Gray write pointer's launch to first stage now includes the

@@ -97,6 +97,11 @@ scheme = "qualified"
 from = ["*u_elastic*entries*"]
 reason = "elastic buffer entries, read only after the write pointer has crossed"
 
+# DECKS
+# The kit's extra rules run on every sign-off, the release included.
+[decks]
+extra_rules = true
+
 # POWER
 [power]
 workload = "test=workload"

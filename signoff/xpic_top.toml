@@ -107,6 +107,11 @@ scheme = "qualified"
 from = ["*u_reg_port*response_data"]
 reason = "read data held stable while the acknowledge toggle crosses"
 
+# DECKS
+# The kit's extra rules run on every sign-off, the release included.
+[decks]
+extra_rules = true
+
 # POWER
 [power]
 workload = "test=workload"
