@@ -165,7 +165,7 @@ check-floorplan: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def $(FINAL
 # chains on each level's final database
 check-utilization: build/$(PARTITION)/final.def build/$(TOP)/final.def $(FINAL_VIEW_LEF)
 	@status=0; \
-	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --routed --def build/$(level)/final.def \
+	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --routed --def build/$(level)/final.def --netlist build/$(level)/1_synth.v \
 	  --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) || status=1; ) \
 	exit $$status
 

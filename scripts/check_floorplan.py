@@ -230,7 +230,7 @@ def read_cfg(path):
     return {
         "target": number("target_utilization"),
         "strips": lists("macro_strips"),
-        "channel": number("macro_channel"),
+        "channel": number("excluded_channel"),
         "excludes": list(tcl.splitlist(get("utilization_excludes"))),
         "pitch_x": number("track_pitch_x"),
         "pitch_y": number("track_pitch_y"),
@@ -463,6 +463,30 @@ def check_channels(design, macros, units):
     return True, message
 
 
+def count_cells(design, macros, netlist):
+    # Instances of the synthesized netlist keep their names through layout, so
+    # every other standard cell was added by scan, the trees or repair.
+    synthesized = set()
+    for line in Path(netlist).read_text().splitlines():
+        match = re.match(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(", line)
+        if match:
+            synthesized.add(match[2].lstrip("\\"))
+    if not synthesized:
+        return False, f"no cell in {netlist}"
+    logic = added = blocks = 0
+    for component in design["components"]:
+        if macros[component["master"]]["block"]:
+            blocks += 1
+        elif NOT_COUNTED.match(component["master"]):
+            continue
+        elif component["name"].replace("\\", "") in synthesized:
+            logic += 1
+        else:
+            added += 1
+    return True, (f"{logic + added} standard cells placed, fill left out: {logic} from synthesis, "
+                  f"{added} added in layout; {blocks} macros")
+
+
 def check_scan(design):
     scan = sum(1 for c in design["components"] if SCAN_FLOP.match(c["master"]))
     plain = [c["name"] for c in design["components"] if PLAIN_FLOP.match(c["master"])]
@@ -480,6 +504,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--netlist", help="synthesized netlist, to count the cells that layout added")
     args = parser.parse_args()
 
     try:
@@ -510,6 +535,8 @@ def main():
         ("tracks", check_tracks(design, macros, cfg, layers, units)),
         ("scan", check_scan(design)),
     ]
+    if args.netlist:
+        results.append(("cells", count_cells(design, macros, args.netlist)))
     if any(c["master"] == PARTITION for c in design["components"]) or design["name"] != PARTITION:
         results.append(("channels", check_channels(design, macros, units)))
     failed = 0
