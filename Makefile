@@ -476,12 +476,17 @@ check-flat: $(FLAT_INPUTS)
 
 # SIGN-OFF
 # Every level from this checkout to GDS, the whole sign-off of each level in
-# turn, and the project's own checks on the same databases. Outside CI.
-signoff: beam-final beam-gds top-final top-gds
+# turn, the hand-off views and their manifests, and the project's own checks
+# on the same databases. The LEF and Liberty views are written before
+# sign-off, whose rebuilt check holds the committed ones to them. Outside CI.
+signoff: beam-final beam-gds top-final top-gds handoff-views
 	signoff run signoff/$(PARTITION).toml -j 8
 	signoff run signoff/$(TOP).toml -j 8
-	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-utilization check-reset-x check-mtbf check-unit
+	$(MAKE) handoff
+	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-utilization check-reset-x check-mtbf check-unit check-handoff
 
 # The test command of the README: every check, with a closing count.
 check:
 	@scripts/check_all.sh check-function check-unit check-reset-x ci-flow
+
+include flow/handoff.mk

@@ -97,6 +97,16 @@ scheme = "qualified"
 from = ["*u_elastic*entries*"]
 reason = "elastic buffer entries, read only after the write pointer has crossed"
 
+# HAND-OFF VIEWS
+# Written by make handoff from the signed-off database.
+[[rebuilt]]
+committed = "views/xpic_beam/*.lef"
+built = "build/handoff/xpic_beam/*.lef"
+
+[[rebuilt]]
+committed = "views/xpic_beam/*.lib"
+built = "build/handoff/xpic_beam/*.lib"
+
 # DECKS
 # The kit's extra rules run on every sign-off, the release included.
 [decks]

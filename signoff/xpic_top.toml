@@ -107,6 +107,16 @@ scheme = "qualified"
 from = ["*u_reg_port*response_data"]
 reason = "read data held stable while the acknowledge toggle crosses"
 
+# HAND-OFF VIEWS
+# Written by make handoff from the signed-off database.
+[[rebuilt]]
+committed = "views/xpic_top/*.lef"
+built = "build/handoff/xpic_top/*.lef"
+
+[[rebuilt]]
+committed = "views/xpic_top/*.lib"
+built = "build/handoff/xpic_top/*.lib"
+
 # DECKS
 # The kit's extra rules run on every sign-off, the release included.
 [decks]
