@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
 PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
-.PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
+.PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
 
 all: place
 
@@ -343,6 +343,18 @@ build/%/final.png: build/%/final.png.stamp
 	  $(IMAGE_TOOL) flow/picture.tcl > build/$*/final.png.log 2>&1 || { tail -20 build/$*/final.png.log; exit 1; }
 	@touch $@
 	@echo "picture $@"
+
+# DOCUMENT PICTURES
+# The small pictures that the README and the run records show, from the final
+# DEF of each level and the top's global-route map. Committed with the run
+# that made them.
+doc-pictures: build/$(PARTITION)/final.def build/$(TOP)/final.def build/$(TOP)/6_grt.png
+	@DEF=build/$(TOP)/final.def IMAGE=doc/pictures/xpic_top_routed.png MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PIXELS=1200 \
+	  $(IMAGE_TOOL) flow/picture.tcl > build/$(TOP)/doc_picture.log 2>&1 || { tail -20 build/$(TOP)/doc_picture.log; exit 1; }
+	@DEF=build/$(PARTITION)/final.def IMAGE=doc/pictures/xpic_beam_routed.png MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" PIXELS=600 \
+	  $(IMAGE_TOOL) flow/picture.tcl > build/$(PARTITION)/doc_picture.log 2>&1 || { tail -20 build/$(PARTITION)/doc_picture.log; exit 1; }
+	@cp build/$(TOP)/6_grt_congestion.png doc/pictures/xpic_top_congestion.png
+	@echo "pictures in doc/pictures"
 
 # FINAL VIEWS OF THE PARTITION
 # Written from the final database and that corner's extracted wires, one
