@@ -76,7 +76,10 @@
       "+test=lanes",
       "+test=pages",
       "+test=realign",
-      "+test=collide"
+      "+test=collide",
+      "+test=elastic_reset_sweep",
+      "+test=cfg_reset_sweep",
+      "+test=all_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,11 @@ module xpic_tb;
 
   // CLOCKS
 
+  localparam real LANE_PHASE [4] = '{1.3, 6.1, 12.9, 17.4};
+  localparam real LANE_HALF [4] = '{10.000, 10.003, 9.998, 10.001};
+  localparam real CFG_PHASE = 3.7;
+  localparam real CFG_HALF = 10.0;
+
   real core_period = 6.45;
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -23,15 +28,17 @@ module xpic_tb;
   end
 
   initial begin
-    #3.7;
-    forever #10.0 cfg_clk = ~cfg_clk;
+    #(CFG_PHASE);
+    forever #(CFG_HALF) cfg_clk = ~cfg_clk;
   end
 
   // Lane clocks run at slightly different rates so that their phases drift
-  initial begin #1.3;  forever #10.000 fb_clk_l[0] = ~fb_clk_l[0]; end
-  initial begin #6.1;  forever #10.003 fb_clk_l[1] = ~fb_clk_l[1]; end
-  initial begin #12.9; forever #9.998  fb_clk_l[2] = ~fb_clk_l[2]; end
-  initial begin #17.4; forever #10.001 fb_clk_l[3] = ~fb_clk_l[3]; end
+  for (genvar g = 0; g < 4; g++) begin : lane_clock
+    initial begin
+      #(LANE_PHASE[g]);
+      forever #(LANE_HALF[g]) fb_clk_l[g] = ~fb_clk_l[g];
+    end
+  end
 
   // DESIGN
 
@@ -809,6 +816,15 @@ module xpic_tb;
       expected.delete();
       if (dac_valid === 1'b1 && cycle > core_reset_grace_until)
         fail("dac_valid while the core is in reset");
+      if (cycle <= core_reset_grace_until) begin
+        last_dac_known = 1'b0;
+      end else if (!last_dac_known) begin
+        last_dac = dac_data;
+        last_dac_known = 1'b1;
+      end else if (dac_data !== last_dac) begin
+        fail("dac_data changed while the core is in reset");
+        last_dac = dac_data;
+      end
     end else if (dac_valid === 1'b1) begin
       if (expected.size() == 0) begin
         fail("dac_valid without a transfer");
@@ -844,11 +860,11 @@ module xpic_tb;
       end
       if (dac_valid !== 1'b0 && !core_in_reset)
         fail("dac_valid unknown");
-      if (last_dac_known && dac_data !== last_dac && !core_in_reset)
+      if (last_dac_known && dac_data !== last_dac) begin
         fail("dac_data changed without dac_valid");
+        last_dac = dac_data;
+      end
     end
-    if (core_in_reset)
-      last_dac_known = 1'b0;
   end
 
   // FEEDBACK LANES
@@ -861,11 +877,17 @@ module xpic_tb;
   } lane_item_t;
 
   lane_item_t lane_queue [4][$];
+  localparam int DECOY_INDEX = -2;
   longint lane_sent [4];
   int lane_position [4];          // index of the last item each lane sent, -1 for its header
   longint lane_edges [4];         // fb_clk rising edges seen by each lane
   longint lane_start_edge [4];    // a lane sends nothing before this edge
   longint lane_limit [4];         // a lane sends no more items than this in all
+  longint lane_extra [4];         // items sent that the lane drops by rule, left out of the skew
+  realtime lane_edge_time [4];
+  realtime lane_send_time [4];    // edge after which the last item was launched
+  realtime lane_header_time [4];  // edge after which the last header was launched
+  longint lane_header_edge [4];
 
   task automatic schedule_push(int serial);
     if (push_offset == 0)
@@ -903,13 +925,13 @@ module xpic_tb;
 
   function automatic bit lane_may_send(int g);
     longint slowest;
-    slowest = lane_sent[0];
+    slowest = lane_sent[0] - lane_extra[0];
     for (int i = 1; i < 4; i++)
-      if (lane_sent[i] < slowest)
-        slowest = lane_sent[i];
+      if (lane_sent[i] - lane_extra[i] < slowest)
+        slowest = lane_sent[i] - lane_extra[i];
     if (lane_queue[g].size() == 0 || lane_edges[g] < lane_start_edge[g] || lane_sent[g] >= lane_limit[g])
       return 1'b0;
-    if (lane_sent[g] - slowest >= lane_skew_limit)
+    if (lane_sent[g] - lane_extra[g] - slowest >= lane_skew_limit)
       return 1'b0;
     return $urandom_range(0, 99) >= lane_idle_percent;
   endfunction
@@ -918,6 +940,8 @@ module xpic_tb;
     int s;
     s = item.serial;
     lane_position[g] = item.index;
+    if (s < 0)
+      return;
     if (item.header) begin
       if (!header_count.exists(s))
         header_count[s] = 0;
@@ -945,11 +969,19 @@ module xpic_tb;
       forever begin
         @(posedge fb_clk_l[g]);
         lane_edges[g]++;
+        lane_edge_time[g] = $realtime;
         #(1.0 + $urandom_range(0, 3500) / 1000.0);
         send = lane_may_send(g);
         if (send) begin
           item = lane_queue[g].pop_front();
           lane_sent[g]++;
+          lane_send_time[g] = lane_edge_time[g];
+          if (item.header) begin
+            lane_header_time[g] = lane_edge_time[g];
+            lane_header_edge[g] = lane_edges[g];
+          end
+          if (item.index == DECOY_INDEX)
+            lane_extra[g]++;
         end
         fb_valid_l[g] = send;
         fb_frame_l[g] = send ? item.header : 1'($urandom);
@@ -1052,15 +1084,18 @@ module xpic_tb;
   endtask
 
   task automatic pulse_core_reset(int length);
-    any_reset_active = 1'b1;
     @(posedge core_clk);
     #(core_period * 0.3);
+    core_reset_now(length);
+  endtask
+
+  task automatic core_reset_now(int length);
+    any_reset_active = 1'b1;
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_grace_until = cycle + 3;
     model_core_reset();
-    repeat (length) @(posedge core_clk);
-    #(core_period * 0.3);
+    #(length * core_period);
     core_rst_n = 1'b1;
     any_reset_active = 1'b0;
     resets_quiet_until = $realtime + 200.0;
@@ -1092,14 +1127,19 @@ module xpic_tb;
     cfg_rst_n = 1'b1;
   endtask
 
-  task automatic power_on();
+  task automatic bench_init();
     for (int b = 0; b < BEAMS; b++) begin
       leak[b] = '0;
       lane_sent[b] = 0;
+      lane_extra[b] = 0;
       lane_edges[b] = 0;
       lane_start_edge[b] = 0;
       lane_limit[b] = 64'h7FFFFFFFFFFFFFFF;
     end
+  endtask
+
+  task automatic power_on();
+    bench_init();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     for (int g = 0; g < 4; g++)
@@ -2025,6 +2065,444 @@ module xpic_tb;
       fail("too few line updates met a prefetch");
   endtask
 
+  // RESETS ACROSS ONE SAMPLE'S CROSSING
+
+  // Reset starts are swept in whole core cycles from (SWEEP_FIRST + 0.5) cycles after a
+  // sample's write into the elastic buffer, which covers the write, both write pointer
+  // stages, the read and both read pointer stages.
+  localparam int SWEEP_FIRST = -2;
+  localparam int SWEEP_LAST = 11;
+
+  function automatic realtime edge_gap(realtime t, realtime first, realtime spacing);
+    realtime phase;
+    phase = t - first - spacing * $floor((t - first) / spacing);
+    return (phase < spacing - phase) ? phase : spacing - phase;
+  endfunction
+
+  // A reset edge is kept 0.35 ns clear of every clock toggle, so that it never shares a time step with one
+  function automatic realtime clear_of_edges(realtime t, int g);
+    realtime moved;
+    moved = t;
+    while (edge_gap(moved, 0.0, core_period / 2.0) < 0.35 || edge_gap(moved, CFG_PHASE, CFG_HALF) < 0.35 ||
+           edge_gap(moved, LANE_PHASE[g], LANE_HALF[g]) < 0.35)
+      moved += 0.3;
+    return moved;
+  endfunction
+
+  function automatic lane_item_t untracked_item(bit header, logic [15:0] frame, int index);
+    lane_item_t item;
+    item.header = header;
+    item.serial = -1;
+    item.index = index;
+    item.data = header ? {16'($urandom), frame} : $urandom;
+    return item;
+  endfunction
+
+  // Frames that the model does not follow: the run counts their windows itself
+  task automatic push_untracked_frame(logic [15:0] frame);
+    for (int g = 0; g < 4; g++) begin
+      lane_queue[g].push_back(untracked_item(1'b1, frame, -1));
+      for (int n = 0; n < FRAME_SAMPLES; n++)
+        lane_queue[g].push_back(untracked_item(1'b0, frame, n));
+    end
+  endtask
+
+  task automatic read_skipped(int beam, output logic [15:0] count);
+    logic [31:0] value;
+    reg_read(beam_addr(beam, 4), value);
+    count = value[15:0];
+  endtask
+
+  task automatic expect_aligned(string what);
+    logic [31:0] value;
+    reg_read(16'h0005, value);
+    if (value[12:8] != 5'd0) begin
+      fail($sformatf("%s: STATUS lane_unaligned %b frame_mismatch %0d", what, value[11:8], value[12]));
+      reg_write(16'h0005, 32'h00001F00);
+    end
+  endtask
+
+  // Lane g holds back the last sample of each frame. The sweep lets it go, resets the lane
+  // at the swept offset after its write and, in the three fb_clk cycles after the release,
+  // sends headers of the next frame, which the lane must drop, then the next frame itself
+  // in the fourth. A window that the held sample completes shows that the lane received it.
+  task automatic lane_sweep(int g);
+    logic [31:0] value;
+    logic [15:0] count;
+    logic [15:0] mark;
+    logic [15:0] frame;
+    longint settle;
+    longint released;
+    realtime written;
+    realtime start;
+    realtime offset;
+    bit must_drop;
+    int kept;
+    clear_sticky();
+    kept = 0;
+    frame = tfn - 16'd1;
+    push_untracked_frame(frame);
+    lane_limit[g] = lane_sent[g] + FRAME_SAMPLES;
+    settle = cycle;
+    for (int k = SWEEP_FIRST; k <= SWEEP_LAST + 1; k++) begin
+      wait_lane_sent(g, lane_limit[g]);
+      while (cycle < settle)
+        @(posedge core_clk);
+      read_skipped(g, count);
+      if (k > SWEEP_FIRST) begin
+        if (count - mark > 16'd1 || (must_drop && count != mark))
+          fail($sformatf("lane %0d reset %0.2f ns after the write: %0d windows completed, expected 0%s", g, offset,
+                         count - mark, must_drop ? "" : " or 1"));
+        kept += int'(count - mark);
+        if (count != mark)
+          $display("[%0t] lane %0d reset %6.2f ns after the write: sample received", $time, g, offset);
+        else
+          $display("[%0t] lane %0d reset %6.2f ns after the write: sample dropped", $time, g, offset);
+        if (lane_header_edge[g] != released + 4)
+          fail($sformatf("bench timing: lane %0d header %0d edges after the release", g,
+                         lane_header_edge[g] - released));
+        expect_aligned($sformatf("lane %0d reset %0.2f ns after the write", g, offset));
+        reg_read(beam_addr(g, 2), value);
+        if (!value[0])
+          fail($sformatf("lane %0d reset %0.2f ns after the write: no lane restart", g, offset));
+        reg_write(beam_addr(g, 2), 32'h1);
+      end
+      mark = count;
+      if (k > SWEEP_LAST)
+        break;
+
+      // the held sample goes, the lane resets at the offset after its write
+      frame = tfn - 16'd1;
+      push_untracked_frame(frame);
+      lane_limit[g]++;
+      wait_lane_sent(g, lane_limit[g]);
+      written = lane_send_time[g] + 4.0 * LANE_HALF[g];
+      start = clear_of_edges(written + (k + 0.5) * core_period, g);
+      offset = start - written;
+      must_drop = offset < 2.0 * core_period;
+      #(start - $realtime);
+      fb_rst_n_l[g] = 1'b0;
+      #(2.0 * LANE_RESET_CYCLES * LANE_HALF[g]);
+      fb_rst_n_l[g] = 1'b1;
+
+      for (int i = 0; i < 3; i++)
+        lane_queue[g].push_front(untracked_item(1'b1, frame, DECOY_INDEX));
+      released = lane_edges[g];
+      lane_start_edge[g] = released + 1;
+      lane_limit[g] = lane_sent[g] + 3 + FRAME_SAMPLES;
+      settle = cycle + LMS_WINDOW_CYCLES;
+    end
+
+    // the last frame completes with no reset
+    lane_limit[g] = 64'h7FFFFFFFFFFFFFFF;
+    lane_start_edge[g] = 0;
+    wait_lane_sent(g, lane_sent[g] + 1);
+    wait_core(LMS_WINDOW_CYCLES);
+    read_skipped(g, count);
+    if (count - mark != 16'd1)
+      fail($sformatf("lane %0d: %0d windows after the last reset, expected 1", g, count - mark));
+    expect_aligned($sformatf("lane %0d after the sweep", g));
+    for (int b = 0; b < BEAMS; b++)
+      if (b != g) begin
+        reg_read(beam_addr(b, 2), value);
+        if (value[0])
+          fail($sformatf("lane %0d sweep: lane restart reported on lane %0d", g, b));
+      end
+    $display("lane %0d: %0d of %0d swept samples received", g, kept, SWEEP_LAST - SWEEP_FIRST + 1);
+  endtask
+
+  // Every lane sends a header and its frame, then the frame that follows the reset. The
+  // header carries a newer frame number, so if any lane kept it through the reset the
+  // lanes would align past the following frame and lose its window.
+  task automatic core_sweep_trial(int k, logic [15:0] frame);
+    longint base [4];
+    logic [15:0] count;
+    logic [31:0] value;
+    longint limit;
+    realtime written;
+    realtime start;
+    for (int h = 0; h < 4; h++)
+      base[h] = lane_sent[h];
+    push_untracked_frame(frame + 16'd1);
+    push_untracked_frame(frame);
+    wait_lane_sent(0, base[0] + 1);
+    written = lane_header_time[0] + 4.0 * LANE_HALF[0];
+    start = clear_of_edges(written + (k + 0.5) * core_period, 0);
+    #(start - $realtime);
+    core_reset_now(CORE_RESET_CYCLES);
+
+    reg_expect(16'h0001, 32'h7, 32'd0, "CTRL, first access after the core reset");
+    reg_write(16'h0002, {16'd0, frame - 16'd40});
+    enable(0, 1'b0);
+    for (int h = 0; h < 4; h++)
+      wait_lane_sent(h, base[h] + 2 * (FRAME_SAMPLES + 1));
+    limit = cycle + LMS_WINDOW_CYCLES;
+    for (int b = 0; b < BEAMS; b++) begin
+      do
+        read_skipped(b, count);
+      while (count == 16'd0 && cycle < limit);
+      if (count != 16'd1)
+        fail($sformatf("core reset %0.2f ns after the write on lane 0: beam %0d SKIPPED %0d, expected 1",
+                       start - written, b, count));
+    end
+    reg_read(16'h0005, value);
+    if (value[12:8] != 5'd0 || !value[4])
+      fail($sformatf("core reset %0.2f ns after the write on lane 0: STATUS %h", start - written, value));
+    $display("[%0t] core reset %6.2f ns after the write on lane 0: next frame received", $time, start - written);
+  endtask
+
+  task automatic test_elastic_reset_sweep();
+    int dwells[$] = '{6};
+    int lengths[$] = '{2000};
+    load_schedule(0, dwells, lengths);
+    load_unity_lines(dwells, 16'h0100);
+    beam_setup(1'b0, 0, 0);
+    reg_write(16'h0002, 32'h0100);
+    reg_write(16'h0003, 32'd3);
+    fb_on = 1'b0;
+    lane_idle_percent = 0;
+    enable(0, 1'b0);
+    wait_frames(2);
+
+    // each lane reset across its own crossing
+    for (int g = 0; g < 4; g++)
+      lane_sweep(g);
+
+    // core reset across lane 0's crossing
+    for (int k = SWEEP_FIRST; k <= SWEEP_LAST; k++)
+      core_sweep_trial(k, 16'h4000 + 16'(16 * (k - SWEEP_FIRST)));
+
+    // adaptation after the last core reset follows the model
+    pulse_core_reset(CORE_RESET_CYCLES);
+    restore_after_core_reset(16'h0200, 16'd3, 1'b1);
+    for (int b = 0; b < BEAMS; b++)
+      leak[b] = cplx(12 - 5 * b, 2 * b - 3);
+    fb_delay = 2;
+    fb_on = 1'b1;
+    lane_idle_percent = 12;
+    enable(0, 1'b1);
+    wait_frames(8);
+    finish_feedback_checks("after the reset sweeps", dwells);
+    for (int b = 0; b < BEAMS; b++)
+      if (updates[b] == 0)
+        fail($sformatf("beam %0d: no tap update after the reset sweeps", b));
+  endtask
+
+  // CONFIGURATION RESET ACROSS THE HANDSHAKE
+
+  realtime ack_rise_at = 0.0;
+
+  always @(posedge reg_ack)
+    ack_rise_at = $realtime;
+
+  // One write raised at a cfg_clk edge, with cfg_rst_n falling at start for its minimum
+  // length. The host lowers reg_req once it sees reg_ack, and with the reset.
+  task automatic cfg_reset_write(logic [15:0] addr, logic [31:0] wdata, realtime delay,
+                                 output bit sampled, output bit acked, output realtime offset);
+    realtime raised;
+    realtime start;
+    wait (!reg_lock);
+    reg_lock = 1'b1;
+    @(posedge cfg_clk);
+    raised = $realtime;
+    reg_req <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    start = clear_of_edges(raised + delay, 0);
+    offset = start - raised;
+    acked = 1'b0;
+    while (raised + 2.0 * CFG_HALF * $ceil(($realtime - raised + 1.0) / (2.0 * CFG_HALF)) < start) begin
+      @(posedge cfg_clk);
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        reg_req <= 1'b0;
+      end
+    end
+    #(start - $realtime);
+    acked |= (reg_ack === 1'b1);
+    sampled = start > raised + 2.0 * CFG_HALF;
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    #0.1;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("%h, cfg_rst_n %0.2f ns after reg_req: reg_ack high in the reset", addr, offset));
+    #(2.0 * CFG_RESET_CYCLES * CFG_HALF - 0.1);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("%h, cfg_rst_n %0.2f ns after reg_req: reg_ack high after the reset", addr, offset));
+    reg_lock = 1'b0;
+  endtask
+
+  // The sweep runs from the cfg_clk cycle of reg_req to one cycle after reg_ack, in core cycles
+  task automatic cfg_sweep(logic [15:0] addr, logic [31:0] mask, string what);
+    logic [31:0] old;
+    logic [31:0] wdata;
+    logic [31:0] value;
+    logic [31:0] again;
+    realtime raised;
+    realtime span;
+    realtime offset;
+    bit sampled;
+    bit acked;
+    int made;
+    int trials;
+
+    // undisturbed handshake, for its length
+    @(posedge cfg_clk);
+    raised = $realtime;
+    reg_write(addr, $urandom & mask);
+    span = ack_rise_at - raised - 2.0 * CFG_HALF;
+    made = 0;
+    trials = 0;
+    for (int m = 0; 1.5 + m * core_period < span + 2.0 * CFG_HALF + core_period; m++) begin
+      old = $urandom & mask;
+      wdata = ~old & mask;
+      reg_write(addr, old);
+      cfg_reset_write(addr, wdata, 1.5 + m * core_period, sampled, acked, offset);
+      reg_expect(16'h0000, 32'hFFFFFFFF, ID_VALUE, $sformatf("%s, cfg_rst_n %0.2f ns after reg_req: first access",
+                                                             what, offset));
+      reg_read(addr, value);
+      value &= mask;
+      if (!sampled && value !== old)
+        fail($sformatf("%s, cfg_rst_n %0.2f ns after reg_req, before its cfg_clk edge: %h made (old %h)", what,
+                       offset, value, old));
+      else if (acked && value !== wdata)
+        fail($sformatf("%s, cfg_rst_n %0.2f ns after reg_req, after reg_ack: %h, expected %h", what, offset,
+                       value, wdata));
+      else if (value !== old && value !== wdata)
+        fail($sformatf("%s, cfg_rst_n %0.2f ns after reg_req: %h is neither %h nor %h", what, offset, value, old,
+                       wdata));
+      wait_core(60);
+      reg_read(addr, again);
+      if ((again & mask) !== value)
+        fail($sformatf("%s, cfg_rst_n %0.2f ns after reg_req: %h changed to %h later", what, offset, value,
+                       again & mask));
+      made += (value === wdata);
+      trials++;
+    end
+    $display("%s: handshake %0.2f ns to reg_ack, %0d resets, write made in %0d", what, span, trials, made);
+  endtask
+
+  task automatic test_cfg_reset_sweep();
+    int dwells[$] = '{3, 27};
+    int lengths[$] = '{2, 3};
+    load_schedule(0, dwells, lengths);
+    load_random_lines(dwells, 300, 900);
+    beam_setup(1'b0, 0, 0);
+    reg_write(16'h0002, 32'h0800);
+    reg_write(16'h0003, 32'd3);
+    fb_delay = 2;
+    fb_on = 1'b1;
+    enable(0, 1'b0);
+    wait_frames(2);
+
+    // a top register, a partition register and a word of the weight store
+    cfg_sweep(16'h0002, 32'h0000FFFF, "START_FRAME");
+    cfg_sweep(beam_addr(2, 1), 32'h000FFFFF, "beam 2 TARGET");
+    cfg_sweep(16'h1000 + 16'(16 * 31 + 5), 32'hFFFFFFFF, "weight store, dwell 31");
+
+    // the accesses that the model has not seen are written again through it
+    reg_write(16'h0002, 32'h0800);
+    reg_write(beam_addr(2, 1), 32'd0);
+    reg_write(16'h1000 + 16'(16 * 31 + 5), 32'd0);
+    reg_expect(16'h0005, 32'h1F10, 32'h10, "STATUS after the configuration resets");
+    wait_frames(2);
+    finish_feedback_checks("cfg_reset_sweep", dwells);
+  endtask
+
+  // ALL RESETS FROM A RANDOM START
+
+  // The lane stops at the release, so that every header it sent was launched in the reset
+  task automatic all_resets_lane(int g);
+    #($urandom_range(0, 30));
+    pulse_lane_reset(g, LANE_RESET_CYCLES);
+    lane_limit[g] = lane_sent[g];
+  endtask
+
+  // The design runs from its start state with every reset high. Then all six fall within
+  // 30 ns, each for its minimum length, while the transmit source offers words, every lane
+  // sends headers and the register port is asked for ID as soon as cfg_rst_n is high.
+  task automatic test_all_resets();
+    int dwells[$] = '{12, 29};
+    int lengths[$] = '{3, 2};
+    logic [31:0] value;
+    realtime core_release;
+    bench_init();
+    core_reset_grace_until = 64'h7FFFFFFFFFFFFFFF;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    for (int g = 0; g < 4; g++)
+      fb_rst_n_l[g] = 1'b1;
+    lane_idle_percent = 0;
+
+    // frames one newer than the first that the lanes carry after the resets
+    for (int i = 0; i < 40; i++)
+      push_untracked_frame(16'h0011);
+    tx_valid_percent = 0;
+    wait_core(24 + $urandom_range(0, 16));
+
+    tx_valid_percent = 100;
+    fork
+      begin
+        #($urandom_range(0, 30));
+        pulse_core_reset(CORE_RESET_CYCLES);
+      end
+      begin
+        @(posedge core_rst_n);
+        core_release = $realtime;
+      end
+      begin
+        #($urandom_range(0, 30));
+        @(posedge cfg_clk);
+        #3.0;
+        cfg_rst_n = 1'b0;
+        reg_req <= 1'b0;
+        #0.1;
+        if (reg_ack !== 1'b0)
+          fail("reg_ack high in the configuration reset");
+        repeat (CFG_RESET_CYCLES) begin
+          @(posedge cfg_clk);
+          if (reg_ack !== 1'b0)
+            fail("reg_ack high in the configuration reset");
+        end
+        #3.0;
+        cfg_rst_n = 1'b1;
+        reg_read(16'h0000, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("ID read as %h, first access after all resets", value));
+      end
+      all_resets_lane(0);
+      all_resets_lane(1);
+      all_resets_lane(2);
+      all_resets_lane(3);
+    join
+    if (ack_rise_at < core_release)
+      fail("reg_ack rose while the core was in reset");
+    for (int g = 0; g < 4; g++) begin
+      lane_queue[g].delete();
+      lane_limit[g] = 64'h7FFFFFFFFFFFFFFF;
+    end
+
+    // reset values, then traffic against the model
+    check_reset_values("after all resets");
+    reg_expect(16'h0005, 32'h7F17, 32'h0, "STATUS after all resets");
+    load_schedule(0, dwells, lengths);
+    load_unity_lines(dwells, 16'h0010);
+    adaptive_setup();
+    for (int b = 0; b < BEAMS; b++)
+      leak[b] = cplx(4 * b - 9, 7 - 2 * b);
+    reg_write(16'h0002, 32'h0010);
+    reg_write(16'h0003, 32'd3);
+    fb_delay = 2;
+    fb_on = 1'b1;
+    lane_idle_percent = 12;
+    enable(0, 1'b1);
+    wait_frames(8);
+    finish_feedback_checks("all_resets", dwells);
+  endtask
+
   // WATCHDOG
 
   initial begin
@@ -2036,7 +2514,8 @@ module xpic_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, core_clk %0.3f ns, TAPS %0d", test_name, core_period, TAPS);
-    power_on();
+    if (test_name != "all_resets")
+      power_on();
     case (test_name)
       "workload": test_workload();
       "adapt":    test_adapt();
@@ -2047,6 +2526,9 @@ module xpic_tb;
       "pages":    test_pages();
       "realign":  test_realign();
       "collide":  test_collide();
+      "elastic_reset_sweep": test_elastic_reset_sweep();
+      "cfg_reset_sweep": test_cfg_reset_sweep();
+      "all_resets": test_all_resets();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
