@@ -297,16 +297,20 @@ build/%/final.spef: build/%/final.odb
 PARASITIC_CORNERS := slow typ fast
 RC_SCALES := slow 1.12 typ 1 fast 0.88
 RC_TOOL := openroad -threads $(THREADS) -no_splash -exit
-parasitics = $(foreach corner,$(PARASITIC_CORNERS),build/$(1)/parasitics/$(corner).spef)
+parasitic_files = $(foreach corner,$(PARASITIC_CORNERS),build/$(1)/parasitics/$(corner).spef)
+
+# One file marks the corner files as written, since make remade a group of
+# pattern targets whenever a rule asked for more than one of them.
+parasitics = build/$(1)/parasitics/done
 
 build/%/parasitics.stamp: flow/extract.tcl $(TECH_LEF) $(CELL_LEF) $(RCX_RULES) build/%/final.def $$(MACRO_LEFS_$$*) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(RC_TOOL) $(RC_SCALES))
 
-build/%/parasitics/slow.spef build/%/parasitics/typ.spef build/%/parasitics/fast.spef: build/%/parasitics.stamp
+build/%/parasitics/done: build/%/parasitics.stamp
 	@echo "parasitics of $* by corner"
 	@DEF=build/$*/final.def MACRO_LEFS="$(MACRO_LEFS_$*)" OUT=build/$*/parasitics RC_SCALES="$(RC_SCALES)" \
 	  $(RC_TOOL) flow/extract.tcl > build/$*/parasitics.log 2>&1 || { tail -30 build/$*/parasitics.log; exit 1; }
-	@touch $(call parasitics,$*)
+	@touch $@
 
 # GDS
 # The cells' and SRAMs' layouts are merged into the final DEF. The layout
@@ -360,7 +364,7 @@ doc-pictures: build/$(PARTITION)/final.def build/$(TOP)/final.def build/$(TOP)/6
 # Written from the final database and that corner's extracted wires, one
 # corner a session.
 $(FINAL_VIEWS)/views.stamp: flow/abstract.tcl flow/$(PARTITION).cfg.tcl $(VIEWS)/abstract.sdc build/$(PARTITION)/final.odb $(call parasitics,$(PARTITION)) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(CORNERS))
+	$(call stamp,$(filter-out FORCE %/done,$^) $(call parasitic_files,$(PARTITION)),$(PNR_TOOL) $(CORNERS))
 
 define final_view_corner
 	@echo "final view of $(PARTITION), $(1) corner"
@@ -418,7 +422,7 @@ check-reset-x:
 # MTBF
 # The constants come from the cell decks, the resolution times from the
 # routed chip at the slow corner.
-MTBF_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/parasitics/slow.spef)
+MTBF_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(call parasitics,$(level)))
 
 check-mtbf: $(MTBF_INPUTS)
 	python3 scripts/mtbf/measure.py
@@ -441,7 +445,7 @@ check-scan:
 # Every Gray pointer bus of the four partition instances, timed on the flat
 # chip one corner a session and merged into the table of doc/gray_buses.rst.
 GRAY_CORNERS := slow fast
-GRAY_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(foreach corner,$(GRAY_CORNERS),build/$(level)/parasitics/$(corner).spef))
+GRAY_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(call parasitics,$(level)))
 
 define gray_corner
 	@echo "Gray buses of $(TOP), $(1) corner"
@@ -491,7 +495,7 @@ check-flat: $(FLAT_INPUTS)
 # turn, the hand-off views and their manifests, and the project's own checks
 # on the same databases. The LEF and Liberty views are written before
 # sign-off, whose rebuilt check holds the committed ones to them. Outside CI.
-signoff: beam-final beam-gds top-final top-gds handoff-views
+signoff: beam-final beam-gds top-final top-gds handoff-views $(foreach level,$(LEVELS),$(call parasitics,$(level)))
 	signoff run signoff/$(PARTITION).toml -j 8
 	signoff run signoff/$(TOP).toml -j 8
 	$(MAKE) handoff
