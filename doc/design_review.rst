@@ -177,3 +177,107 @@ Cases from the second reading
      - The configuration side keeps the acknowledged state through a core
        reset; ``reg_ack`` stays high until ``reg_req`` falls.
      - bench run ``handshake``
+
+Findings at closure
+-------------------
+
+These were found by reading the signed-off design of 3fd15cb against the
+specification, as a block that chip integration must accept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The channels were 84 tracks (40.32 um) between the partitions and
+       above them, over the specification's 40 um.
+     - medium
+     - 83 tracks (39.84 um) across and 10 rows (37.80 um) up, so every
+       partition origin stays on the top's tracks and rows. The DAC pins moved
+       below the weight store, whose east margin overflowed on the narrower
+       die. The floorplan check measures the channels.
+     - floorplan check (failed on the 3fd15cb layout: 40.32 um across,
+       41.58 um up); runs/closure_1.rst
+   * - D2
+     - Flat timing, the Gray bus table and the clock figures read the router's
+       nominal extraction at both corners. At the slow corner that read the
+       top's setup 0.065 ns better than sign-off.
+     - medium
+     - Every check after routing reads sign-off's own parasitics of the DEF,
+       scaled per corner, and checks the corner in each SPEF header.
+     - runs/signoff_rc_1.rst; make check-flat, check-gray, check-mtbf
+   * - D3
+     - Flat timing judged ``core_clk`` skew as the spread of late arrivals
+       (0.476 ns), while ``report_clock_skew`` read 0.96 ns, so it was unclear
+       which figure the 0.8 ns limit binds.
+     - low
+     - The limit binds the derated spread of arrivals (latest late less
+       earliest early, no uncertainty), stated in doc/constraints.rst, Clock
+       skew. The report's figure is quoted; its pairs end at clock gates and
+       contain the setup uncertainty.
+     - make check-flat; runs/closure_1.rst (both figures, both corners)
+   * - D4
+     - The IR drop was given only as a passing check, with no figure per
+       level or in sum.
+     - low
+     - The worst static drop of each supply net at each level is taken from
+       the sign-off reports, and the sum of the two levels is held against
+       3% per rail.
+     - runs/closure_1.rst; README targets table
+   * - D5
+     - The top's DRC was not known to include the kit's extra rules.
+     - low
+     - A run with ``extra_rules`` set on the top's GDS ran the same 862 rules
+       as the default run, with no marker. The setting is kept at both levels
+       so that a release runs them too.
+     - runs/closure_1.rst; every whole sign-off run
+   * - D6
+     - The top listed the co-beam and deskew registers under ``[[retimed]]``.
+       They are unpacked arrays that sign-off's RTL check named flat and
+       synthesis by element, so 600 registers on each side had no partner.
+     - medium
+     - The arrays are packed vectors, synthesis names them as the check does,
+       and the entry is gone. 463 points behind the co-beam multipliers stay
+       undecided by the check's solver and rest on random cycles.
+     - sign-off rtl check of the top (every register paired); make check-eq
+   * - D7
+     - The flow and the project's checks read the kit's cell Liberty
+       (revision 0.1.4), sign-off the platform's copy (0.1.3), so the two
+       disagree by about 0.2 ns on the partition.
+     - low
+     - None in the design. The project's figures are the slower reading and
+       are reported as such, beside sign-off's.
+     - runs/signoff_rc_1.rst
+   * - D8
+     - Chip integration had no view of the top: no LEF or Liberty of
+       ``xpic_top``, SDC that needs the sign-off helper to read, and no record
+       of which database a view came from.
+     - medium
+     - ``make handoff`` writes every view of both levels from the signed-off
+       databases, with the SDC resolved per mode and corner and a manifest;
+       the LEF and Liberty are committed and held to the built ones.
+     - make check-handoff; sign-off rebuilt check (runs/closure_1.rst)
+   * - D9
+     - A reset was tested at its minimum length only in a few phases of a
+       crossing, so a reset that lands between two synchronizer stages, or
+       all resets together from an arbitrary state, were untested.
+     - medium
+     - None in the design. The testbench sweeps each lane reset and the core
+       reset over every cycle of one sample's crossing, the configuration
+       reset over every cycle of a register access, and all resets together
+       from a random start.
+     - bench runs ``elastic_reset_sweep``, ``cfg_reset_sweep`` and
+       ``all_resets``
+   * - D10
+     - The Gray bus table and the MTBF resolution times were taken from the
+       partition alone and from Liberty budgets, so the top's clock arrivals
+       and the routed stage-to-stage paths did not count.
+     - low
+     - Both are taken from the flat routed chip, every lane instance, at
+       sign-off's parasitics.
+     - make check-gray, make check-mtbf (runs/signoff_rc_1.rst)

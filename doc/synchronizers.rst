@@ -155,7 +155,9 @@ update, so the pointer's rate is that of its bits together. Lane crossings
 are measured in each of the four partition instances and listed with the
 weakest, and all four lie within 1 ps of each other. The MTBF uses the
 constants of the weaker of the two characterized cells. The last column but
-one gives the resolution time that 1,000 years would need.
+one gives the resolution time that 1,000 years would need. The figures are
+those of ``make check-mtbf`` on the routed databases of the closure run
+(runs/closure_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -199,45 +201,45 @@ one gives the resolution time that 1,000 years would need.
      - ``core_clk``, ``cfg_clk``
      - 19.4e6, as above
      - 2
-     - 18.684
+     - 18.689
      - 4.143
-     - 4.5e56
+     - 4.7e56
    * - configuration reset state
      - ``cfg_clk``, ``core_clk``
      - 25e6, two changes per reset of at least 4 ``cfg_clk`` cycles
      - 2
-     - 5.512
+     - 5.542
      - 4.306
-     - 2.8e7
+     - 3.6e7
    * - register request toggle
      - ``cfg_clk``, ``core_clk``
      - 25e6, one change per access, and an access waits for the acknowledge
        to pass two ``cfg_clk`` stages
      - 2
-     - 5.554
+     - 5.547
      - 4.306
-     - 4.0e7
+     - 3.8e7
    * - register acknowledge toggle
      - ``core_clk``, ``cfg_clk``
      - 25e6, one change per request toggle
      - 2
-     - 18.698
+     - 18.693
      - 4.173
-     - 3.9e56
+     - 3.7e56
    * - ``core_rst_n`` port (both edges)
      - outside, ``core_clk``
      - 19.4e6, reset of at least 16 ``core_clk`` cycles
      - 2
-     - 5.548
+     - 5.554
      - 4.277
-     - 4.9e7
+     - 5.2e7
    * - ``cfg_rst_n`` port release
      - outside, ``cfg_clk``
      - 12.5e6, one release per reset of at least 4 ``cfg_clk`` cycles
      - 2
-     - 18.673
+     - 18.706
      - 4.092
-     - 6.3e56
+     - 8.3e56
    * - ``fb_rst_n`` port release
      - outside, ``fb_clk``
      - 12.5e6, one release per reset of at least 4 ``fb_clk`` cycles

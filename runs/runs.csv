@@ -31,3 +31,9 @@ flat_timing_1,flat,final,0.163,0.000,0.055,,,,f9f4ddb,all limits met; core_clk 1
 signoff_beam_2,xpic_beam,sign-off whole run,0.434,0.000,0.043,0,0,690374,7fb0bd3,SIGNOFF PASS; 29 checks pass
 signoff_top_1,xpic_top,sign-off whole run,0.098,0.000,0.112,0,0,610331,6189942,SIGNOFF PASS; 30 checks pass
 make_signoff_1,both,sign-off from a clean checkout,0.098,0.000,0.043,0,0,,3a72124,SIGNOFF PASS at both levels; 8 project checks pass; 58 min
+signoff_rc_1,flat,final,0.002,0.000,0.035,,,,3fd15cb,flat timing on sign-off's corner parasitics; was 0.163 on the router's
+closure_1,xpic_top,6_grt,-0.231,-3.017,-0.108,11,,,bfaa51f,channels 39.84 um; overflow in the east margin beside the weight store
+closure_1,xpic_top,final,0.227,0.000,0.117,0,0,471125,bfaa51f,DAC pins below the weight store; utilization 67.7%
+closure_1,xpic_beam,sign-off whole run,0.434,0.000,0.043,0,0,498216,6e38577,SIGNOFF PASS; 29 checks; ECO stage passed the database unchanged
+closure_1,xpic_top,sign-off whole run,0.147,0.000,0.140,0,0,471125,6e38577,SIGNOFF PASS; 31 checks; rebuilt views; extra DRC rules
+closure_1,flat,final,0.004,0.000,0.006,,,,6e38577,func setup slow 0.004; shift hold fast 0.006; core_clk derated spread 0.727 ns
