@@ -95,10 +95,13 @@ def bus_figures(bits, corner):
 
 
 def digest(path):
+    # A SPEF's date line changes with every extraction, so it is left out.
     try:
-        return hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]
+        lines = Path(path).read_bytes().splitlines(keepends=True)
     except OSError as error:
         fail(f"cannot read the input {path}: {error}")
+    kept = b"".join(line for line in lines if not line.startswith(b"*DATE"))
+    return hashlib.sha256(kept).hexdigest()[:12]
 
 
 def rst_table(rows):
@@ -146,7 +149,7 @@ def main():
             if figure["skew"] > SKEW_LIMIT:
                 misses.append(f"{instance} {name}, {corner}: skew {figure['skew']:.3f} ns, over {SKEW_LIMIT} ns")
 
-    inputs = [["file", "corner", "SHA-256, first 12 digits"]]
+    inputs = [["file", "corner", "SHA-256, first 12 digits (SPEF without its date line)"]]
     inputs += [[f"``{path}``", "both", digest(path)] for path in netlists]
     for corner in CORNERS:
         for path in parasitics[corner]:
