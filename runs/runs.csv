@@ -37,3 +37,4 @@ closure_1,xpic_top,final,0.227,0.000,0.117,0,0,471125,bfaa51f,DAC pins below the
 closure_1,xpic_beam,sign-off whole run,0.434,0.000,0.043,0,0,498216,6e38577,SIGNOFF PASS; 29 checks; ECO stage passed the database unchanged
 closure_1,xpic_top,sign-off whole run,0.147,0.000,0.140,0,0,471125,6e38577,SIGNOFF PASS; 31 checks; rebuilt views; extra DRC rules
 closure_1,flat,final,0.004,0.000,0.006,,,,6e38577,func setup slow 0.004; shift hold fast 0.006; core_clk derated spread 0.727 ns
+release_1,both,release from a clean checkout,0.147,0.000,0.043,0,0,,e24905c,make signoff and signoff run --release PASS at both levels; hand-off read back
