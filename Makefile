@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
 PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
-.PHONY: $(PHONY_CHECKS) all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
+.PHONY: $(PHONY_CHECKS) report-cells all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
 
 all: place
 
@@ -489,6 +489,18 @@ check-flat: $(FLAT_INPUTS)
 	@rm -f $(FLAT)/summary.csv $(FLAT)/worst_paths.csv
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,$(mode),$(corner))))
 	@python3 scripts/timing/flat_judge.py $(FLAT)/summary.csv --rc-scales $(RC_SCALES)
+
+# CELL COUNT
+# Cells of each stage by the class that the step gave them, and each added
+# cell with the register or port behind it. A report, not a check.
+CELL_STAGES := 2_floorplan 4_place 5_cts 6_grt 6_route final
+CELLS := build/cells
+
+report-cells: $(foreach level,$(LEVELS),$(foreach stage,$(CELL_STAGES),build/$(level)/$(stage).def) build/$(level)/final.odb)
+	@mkdir -p $(CELLS)
+	@$(foreach level,$(LEVELS),python3 scripts/cells/breakdown.py $(foreach stage,$(CELL_STAGES),build/$(level)/$(stage).def) > $(CELLS)/$(level)_stages.csv && \
+	  IN=build/$(level)/final.odb OUT=$(CELLS)/$(level)_causes.tsv $(PNR_TOOL) scripts/cells/causes.tcl > $(CELLS)/$(level)_causes.log 2>&1 && ) true
+	@python3 scripts/cells/breakdown.py --levels $(CELLS)/$(PARTITION)_stages.csv 4 $(CELLS)/$(TOP)_stages.csv 1
 
 # SIGN-OFF
 # Every level from this checkout to GDS, the whole sign-off of each level in
