@@ -14,42 +14,6 @@ foreach { layer adjustment } $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# DIODES AT THE PARTITIONS
-# One diode beside each partition input and beside each gate that a
-# partition output drives, placed at the pin and legalized.
-if { [info exists antenna_blocks] } {
-  set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster $antenna_cell]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ni $antenna_blocks } { continue }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || $net eq "" || [$iterm getSigType] ne "SIGNAL" } { continue }
-      if { [$iterm isInputSignal] } {
-        set targets [list $iterm]
-      } else {
-        set targets {}
-        foreach other [$net getITerms] {
-          if { [$other isInputSignal] && ![[[$other getInst] getMaster] isBlock] } { lappend targets $other }
-        }
-      }
-      foreach target $targets {
-        set box [$target getBBox]
-        set cell [odb::dbInst_create $block $diode partition_diode_$diodes]
-        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        incr diodes
-      }
-    }
-  }
-  global_connect
-  detailed_placement
-  check_placement
-  puts "partition diodes $diodes"
-}
-
 # GLOBAL ROUTE
 global_route -allow_congestion -verbose
 

@@ -12,6 +12,10 @@ foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 proc read_constraints { } {
   set ::clock_tree_built 1
   read_sdc -mode func $::env(SDC)
+  if { [info exists ::output_setup_allowance] } {
+    lassign $::output_setup_allowance ports budget allowance
+    set_output_delay {*}[at_mean_arrival core_clk] -max [expr {$budget + $allowance}] [get_ports $ports]
+  }
 
   # The shift mode's scenes come first, so that its port budgets find the
   # tree's arrivals. Each corner of it is a mode of its own, because a
@@ -21,6 +25,10 @@ proc read_constraints { } {
     set_mode $mode
     define_scene $scene -mode $mode -liberty $libs
     read_sdc $::env(SHIFT_SDC)
+    if { [info exists ::shift_input_hold_allowance] } {
+      lassign $::shift_input_hold_allowance ports allowance
+      set_input_delay {*}[at_mean_arrival test_clk] -min [expr {-$allowance}] [get_ports $ports]
+    }
     if { [info exists ::shift_core_clk_latency] } {
       set_clock_latency -source [dict get $::shift_core_clk_latency $corner] [get_ports core_clk]
     }

@@ -38,6 +38,17 @@ set core_skew_limit 0.8
 set repair_max_slew 0.6
 set setup_margin 0.05
 set hold_margin 0.1
+
+# FLAT REFERENCE
+# The port budgets count from the mean clock arrival at the level's
+# registers. Over the whole chip the partitions' registers move that mean, and
+# flat timing of release 1.0 read the DAC outputs 0.34 ns worse at the slow
+# corner (dac_data[82]: +0.347 ns here, +0.004 ns flat) and the shift-mode
+# inputs 0.13 ns worse for hold at the fast corner (scan_in[26]: +0.140 ns,
+# +0.006 ns). Repair therefore works to budgets tighter by about these
+# amounts. Sign-off's constraints keep the specification's budgets.
+set output_setup_allowance {{dac_valid dac_data*} 3.2 0.35}
+set shift_input_hold_allowance {{scan_in* tx_valid tx_data*} 0.15}
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ROUTING
@@ -46,12 +57,11 @@ set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # tracks under the SRAMs' pin edges, every one on a free track, so the
 # router keeps less in reserve here.
 set layer_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
-# The router's antenna check does not see the wires inside the partitions,
-# so every net across a partition's edge gets a diode beside the partition's
-# input and beside each gate that a partition output drives.
+# The partition's LEF carries the gate, diffusion and metal areas behind each
+# pin, so the router's antenna check judges the nets across its edge and
+# repair puts diodes only where a ratio is over the limit.
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
-set antenna_blocks {xpic_beam}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Detailed routing starts only from a global route within this reach. The
