@@ -24,14 +24,29 @@ Sizes
    :header-rows: 1
 
    * - level
-     - cells (plan)
+     - cells, estimate
+     - cells, as placed
      - SRAMs
    * - ``xpic_beam``, each of four
      - 24,000
+     - 29,335
      - tap store 256x64, pilot windows 2 x 256x32
    * - ``xpic_top``, own logic
      - 20,000
+     - 29,574
      - weight store 256x64, dwell schedule 256x32
+   * - all levels
+     - about 116,000
+     - 146,914
+     - 14
+
+The estimate counts the logic from synthesis. It is compared with sign-off's
+``all_levels_cells``, the synthesized cells of every level without buffers and
+inverters, each partition counted four times (116,913 for release 1.0). The
+placed count adds scan buffers, the clock, reset and scan enable trees, timing
+and hold repair and antenna cells, and is the planned size of the block as
+placed, fill left out (release 1.1, runs/recovery_1.rst). runs/cells_1.rst
+breaks the difference down by class and cause.
 
 ``TAPS`` (N in the formulas below) is the number of taps per FIR element. Its
 range is 2 to 5, and the design is built with ``TAPS`` = 3. The value was set
@@ -52,8 +67,10 @@ lands nearest 24,000 cells (run record runs/first_synthesis.rst):
      - 24,197
    * - 4
      - 31,417
-     - 29,790 All SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-or ``RM_IHPSG13_1P_256x32_c2_bm_bist``, instantiated through the wrappers
+     - 29,790
+
+All SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` or
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, instantiated through the wrappers
 ``xpic_sram_256x64`` and ``xpic_sram_256x32``.
 
 Number formats
@@ -670,9 +687,23 @@ channels are therefore whole numbers of tracks across and of rows up, at most
 The core margin is 83 sites (39.84 um) west and east and 11 rows (41.58 um)
 south, so the die is 2 x 39.84 + 4 x 814.56 + 3 x 39.84 = 3457.44 um wide, and
 half that, 1728.72 um, high. The band starts 10 rows above the partitions, at
-1417.50 um, and reaches the core's top row at 1685.88 um. Utilization is cell area (scan, tree and repair buffers included,
-fill excluded) plus SRAM area, over core area, measured on the routed database
-of each level. The top's core is taken without the partitions and channels.
+1417.50 um, and reaches the core's top row at 1685.88 um.
+
+Utilization is cell area (scan, tree and repair buffers included, fill
+excluded) plus SRAM area, over core area, measured on the routed database of
+each level. The top's core is taken without the partitions and channels.
+
+The outline of release 1.1 is that of release 1.0. The partition's routed
+cells take 498,216 um2 as before, which with the SRAMs' 192,158 um2 fill its
+core of 1,044,986 um2 to 66.1%, so the partition cannot shrink at 66%. The die
+width is set by the partitions (4 x 814.56 um plus five channels and margins)
+and its height by the 2:1 ratio, so the die cannot shrink either. Narrowing
+the partition by two sites (0.96 um) would need one more row to keep its
+core, and would take 3.84 um off the die's width, 1.92 um off its height and
+5.70 um off the band. The band would lose about 20,000 um2, and the top, whose
+cells now take 461,699 um2 with 142,669 um2 of SRAMs in 906,523 um2 (66.7%),
+would rise to 68.2%. The top's recovered 9,426 um2 is therefore left as room
+in the band.
 
 Partition
 ~~~~~~~~~
