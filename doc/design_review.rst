@@ -281,3 +281,30 @@ specification, as a block that chip integration must accept.
      - Both are taken from the flat routed chip, every lane instance, at
        sign-off's parasitics.
      - make check-gray, make check-mtbf (runs/signoff_rc_1.rst)
+   * - D11
+     - The top's port budgets count from the mean clock arrival at the top's
+       registers, while flat timing counts them over the whole chip. Release
+       1.0 met every budget at the top and still read +0.004 ns at
+       ``dac_data[82]`` (slow) and +0.006 ns of shift hold at ``scan_in[26]``
+       (fast) flat.
+     - medium
+     - The top's repair works to DAC output budgets 0.35 ns tighter and to
+       shift-mode input hold 0.15 ns tighter (``flow/xpic_top.route.cfg.tcl``).
+       Sign-off keeps the specification's budgets.
+     - make check-flat (runs/recovery_1.rst)
+   * - D12
+     - A diode at every partition pin (1,212 cells) stood in for antenna
+       figures that the partition's LEF already carries, so the top's router
+       check could have judged those nets.
+     - low
+     - The forced diodes are gone. The router's check and repair clear the
+       nets over the ratio at global route.
+     - sign-off antenna, the stricter antenna deck by hand (runs/release_1_1.rst)
+   * - D13
+     - At the library's fanout limit of 8 the clock, reset and scan enable
+       trees, the multiplier operand trees and the SRAM hold cells need about
+       2,500 cells in each partition, so the placed count cannot reach the
+       logic plus 20% (136,000) by repair settings alone.
+     - medium
+     - None in this release. Listed in signoff/pending (``placed_cells``).
+     - make report-cells (runs/cells_1.rst)

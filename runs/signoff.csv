@@ -16,16 +16,16 @@ xpic_beam,timed_endpoints,20638
 xpic_beam,wire_length_um,1.34497e+06
 xpic_top,bench_cycles_per_sample,4
 xpic_top,bench_latency_cycles,16
-xpic_top,cell_area_um2,471125
+xpic_top,cell_area_um2,461699
 xpic_top,core_area_um2,5.55405e+06
 xpic_top,die_area_um2,5.97695e+06
-xpic_top,excepted_endpoints,196
+xpic_top,excepted_endpoints,188
 xpic_top,exceptions,11
-xpic_top,hold_slack_ns,0.140442
+xpic_top,hold_slack_ns,0.119569
 xpic_top,max_delays_ns,5
 xpic_top,period_ns,6.45
 xpic_top,power_mw,138.948
-xpic_top,setup_slack_ns,0.147488
+xpic_top,setup_slack_ns,0.297501
 xpic_top,synth_cells,20612
 xpic_top,timed_endpoints,19291
-xpic_top,wire_length_um,3.05722e+06
+xpic_top,wire_length_um,2.97842e+06
