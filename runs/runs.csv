@@ -38,3 +38,16 @@ closure_1,xpic_beam,sign-off whole run,0.434,0.000,0.043,0,0,498216,6e38577,SIGN
 closure_1,xpic_top,sign-off whole run,0.147,0.000,0.140,0,0,471125,6e38577,SIGNOFF PASS; 31 checks; rebuilt views; extra DRC rules
 closure_1,flat,final,0.004,0.000,0.006,,,,6e38577,func setup slow 0.004; shift hold fast 0.006; core_clk derated spread 0.727 ns
 release_1,both,release from a clean checkout,0.147,0.000,0.043,0,0,,e24905c,make signoff and signoff run --release PASS at both levels; hand-off read back
+recovery_1 A,xpic_beam,global route,0.340,0.000,0.098,0,,,ee137c4,working copy: placement keeps no repair of the timing-driven passes; 29521 cells against 29335; not carried
+recovery_1 B,xpic_top,global route,0.003,0.000,0.026,0,,,ee137c4,working copy: the same at the top; 28656 cells against 28818; not carried
+recovery_1 C,xpic_top,ECO,-0.207,,0.085,0,0,,ee137c4,working copy: setup margin 0.15 from the tree on with DAC region and routed hold margin 0.05; ECO did not close
+recovery_1 D,xpic_top,ECO,0.035,0.000,0.076,0,0,,ee137c4,working copy: DAC region and routed hold margin 0.05; 30348 cells; flat shift hold -0.019
+recovery_1 E,xpic_top,ECO,-0.553,,0.073,0,0,,ee137c4,working copy: D with transmit inputs in the hold allowance; 30771 cells; ECO did not close
+recovery_1 F,xpic_top,ECO,0.029,0.000,0.123,0,0,,ee137c4,working copy: DAC region and scan_in hold allowance; 30881 cells; flat setup 0.029 shift hold 0.021
+recovery_1 G,xpic_top,ECO,-0.184,,0.122,0,0,,ee137c4,working copy: F without forced partition diodes; 29640 cells; ECO did not close
+recovery_1 H1,xpic_top,ECO,0.007,0.000,0.118,0,0,,ee137c4,working copy: F with transmit inputs in the shift allowance; 31211 cells; flat setup 0.007 hold 0.035
+recovery_1 H2,xpic_top,ECO,-0.043,,0.113,0,0,,ee137c4,working copy: H1 without forced diodes; 30278 cells; ECO did not close
+recovery_1 I1,xpic_top,ECO,0.046,0.000,0.110,0,0,,ee137c4,working copy: flat reference in repair; 30789 cells; flat setup 0.046 hold 0.035
+recovery_1 I2,xpic_top,ECO,0.087,0.000,0.112,0,0,461699,cbf0257,I1 without forced diodes; 29574 cells; flat setup 0.112 hold 0.035; carried
+recovery_1 I2,xpic_top,sign-off slack,0.298,0.000,0.120,0,0,461699,cbf0257,signoff --only slack electrical clocks sdc antenna rebuilt: PASS
+recovery_1 I2,flat,final,0.112,0.000,0.035,,,,cbf0257,func setup slow 0.112; hold fast 0.035 in both modes; core_clk derated spread 0.703 ns
