@@ -98,6 +98,17 @@ the test controls have none there, so we chose them.
 - The reset ports are held at 1 in ``shift``, where the tester keeps them
   inactive. In ``func`` they are bounded as described under exceptions.
 
+The ``mean`` reference is the mean clock arrival at the level's own
+registers. Over the whole chip the partitions' registers move that mean, so
+flat timing reads some port paths worse than the top's sign-off does. In
+release 1.0 the gap was 0.34 ns for the DAC outputs at the slow corner and
+0.13 ns of hold for the shift-mode inputs at the fast corner. The top's layout
+flow therefore repairs ``dac_valid`` and ``dac_data`` to an output delay of
+3.55 ns, and ``scan_in``, ``tx_valid`` and ``tx_data`` in ``shift`` to an
+input hold 0.15 ns tighter. These tighter figures live only in the flow's
+settings (``flow/xpic_top.route.cfg.tcl``). The SDC and sign-off keep the
+budgets above.
+
 Partition port budgets
 ----------------------
 
