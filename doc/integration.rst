@@ -676,12 +676,14 @@ What the chip must still do
   layouts in place are the first.
 - Antenna at the block's pins. Sign-off found no net that breaks an antenna
   rule at either level (checks.antenna), with each net ending at the block's
-  pins, and the kit's stricter antenna deck was not run on the top's GDS. The
-  top puts none of its 1,212 antenna diodes on a port net
-  (build/xpic_top/final.v, current build). The chip checks its nets into the
-  top's pins and places any diode they need on its side. The partition's
-  abstract gives each pin's antenna figures (``ANTENNAGATEAREA`` and the
-  others). The top's abstract was not inspected.
+  pins. The kit's stricter antenna deck, run by hand on the top's GDS of
+  release 1.1, found none either (runs/release_1_1.rst). The top holds one
+  antenna diode, on the port net ``scan_in[17]`` (build/xpic_top/final.v,
+  release 1.1). The chip checks its nets into the top's pins and places any
+  diode they need on its side. Both abstracts give each pin's antenna
+  figures: the partition's for its 193 inputs and 113 outputs, the top's for
+  its 358 inputs (``ANTENNAGATEAREA``) and its outputs
+  (``ANTENNADIFFAREA``).
 - Seal ring and pads. The GDS is streamed without a seal ring (Makefile,
   section GDS), and the top's netlist holds no pad or I/O cell
   (build/xpic_top/final.v, current build). Both are the chip's.
