@@ -51,3 +51,4 @@ recovery_1 I1,xpic_top,ECO,0.046,0.000,0.110,0,0,,ee137c4,working copy: flat ref
 recovery_1 I2,xpic_top,ECO,0.087,0.000,0.112,0,0,461699,cbf0257,I1 without forced diodes; 29574 cells; flat setup 0.112 hold 0.035; carried
 recovery_1 I2,xpic_top,sign-off slack,0.298,0.000,0.120,0,0,461699,cbf0257,signoff --only slack electrical clocks sdc antenna rebuilt: PASS
 recovery_1 I2,flat,final,0.112,0.000,0.035,,,,cbf0257,func setup slow 0.112; hold fast 0.035 in both modes; core_clk derated spread 0.703 ns
+release_1_1,both,release from a clean checkout,0.298,0.000,0.043,0,0,,33729bf,make signoff and signoff run --release PASS at both levels with lock; hand-off read back; top power 138.710 mW
