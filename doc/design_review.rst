@@ -308,3 +308,74 @@ specification, as a block that chip integration must accept.
      - medium
      - None in this release. Listed in signoff/pending (``placed_cells``).
      - make report-cells (runs/cells_1.rst)
+
+Findings on the beam mute
+-------------------------
+
+Release 1.2 adds ``CTRL.mute`` by an ECO on the routed top. Its plan (the
+requirements of the change, the specification's section Beam mute,
+doc/interface.rst and the frozen RTL) was reviewed before the patches were
+written, hunting failures at the edges of the change: a write landing in each
+cycle of a transfer, resets in mid-transfer, the co-beam pipeline's stages,
+the register read path and scan. The review also worked the stated cycle rule
+through the register port, the transmit input and the co-beam stage at 12
+``cfg_clk`` phases and found it exact (a transfer in cycle ``t`` takes ``mute``
+as held in cycle ``t + 9``, the sixth ``core_clk`` edge at every phase), and a
+muted beam's word exactly zero for any sample and weight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - After an unmute, waiting ``ROUND_TRIP`` frames before the beam's
+       ``lms_enable`` is set again is up to two frames short. A window is
+       judged when its correlation ends, a frame and about 262 cycles after
+       its header returns at an age of up to ``ROUND_TRIP``: with the unmute
+       at sample 100 of frame 1000 and ``lms_enable`` set at ``TX_FRAME``
+       46410 (``ROUND_TRIP`` 45410), frame 1000's window, 100 of whose 256
+       samples carry no pilot, still steps both main taps.
+     - medium
+     - doc/integration.rst: wait until ``TX_FRAME`` reaches F +
+       ``ROUND_TRIP`` + 2, with F read after ``reg_ack`` of the unmuting write.
+     - an integration rule; the partition is unchanged and the bench runs the
+       mute with the beam's LMS off
+   * - E2
+     - The new section of doc/integration.rst took the place of the heading
+       of the Scan section, and the chain table there did not count the new
+       flip-flops.
+     - low
+     - Heading restored; the chain table gives the ECO'd top's chains.
+     - doc/integration.rst, section Scan
+   * - E3
+     - "The first transfer after a core reset is unmuted" fails when a
+       ``CTRL`` write with ``mute`` set was requested but not acknowledged at
+       the reset: the register port makes it again after the reset, with no
+       new host action, and transmission restarts muted.
+     - low
+     - The specification and doc/interface.rst state the exception and that
+       the replayed write follows the same cycle rule from the cycle in
+       which it is made.
+     - bench sequences of the mute (core reset while muted)
+   * - E4
+     - With no mute sequences the existing bench never sets ``CTRL`` bits 7:4
+       and reads back only bits 2:0, so a capture one cycle early or late
+       gives 4 to 13 wrong DAC words a run and every run still passes.
+     - medium
+     - Mute sequences in the test patch, with the model extended and every
+       DAC word compared, and seen to fail on RTL with the capture moved.
+     - bench sequences of the mute (eco/beam_mute/tb.patch)
+   * - E5
+     - ``mute`` shares ``CTRL`` with ``enable``, ``lms_enable`` and
+       ``start_page``: writing 0x10 to mute beam 0 while running clears
+       ``enable``, stops transmission and restarts the frame count and the
+       LMS hold-off.
+     - low
+     - The documents say that ``mute`` is changed by a read-modify-write of
+       ``CTRL`` (and ``lms_enable`` by one of ``BEAM_CTRL``).
+     - doc/interface.rst, doc/integration.rst

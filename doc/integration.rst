@@ -577,6 +577,32 @@ a mixed order (tb/xpic_tb.sv, task ``power_on``). Note that a register access
 that the core made before a core reset may still be acknowledged up to 4
 ``core_clk`` cycles plus 5 ``cfg_clk`` cycles after ``core_rst_n`` falls.
 
+Beam mute and the LMS
+---------------------
+
+``CTRL.mute[b]`` (release 1.2, doc/interface.rst) zeroes beam b at the DAC
+outputs and takes it out of its neighbours' co-beam sums. The partition is not
+told, so its LMS goes on correlating lane b's returned samples against the
+pilot. While beam b does not transmit, those samples carry no pilot, and the
+sign-error update with the co-polar target would walk the main taps away from
+the channel. The host must therefore:
+
+- clear ``lms_enable`` in beam b's ``BEAM_CTRL`` before it sets ``mute[b]``;
+- after it clears ``mute[b]``, read ``TX_FRAME`` (value F) once ``reg_ack`` of
+  that write has risen, and set that ``lms_enable`` again only when
+  ``TX_FRAME`` has reached F + ``ROUND_TRIP`` + 2. A window is judged when its
+  correlation ends, one frame and about 262 cycles after its header returns,
+  and a header may return at an age of ``ROUND_TRIP`` frames, so the frame of
+  the unmute and the one before it could otherwise still step the taps;
+- change ``lms_enable`` by a read-modify-write of ``BEAM_CTRL``, which also
+  holds ``step_shift``;
+- keep lane b running and framed while the beam is muted. The deskew stage
+  releases a sample only when all four lanes hold one, so a silent lane stops
+  the windows of every beam.
+
+The other beams' LMS needs nothing: each partition adapts on its own lane, and
+the co-beam weights are the host's and are not adapted.
+
 Scan
 ----
 

@@ -318,7 +318,8 @@ Top registers
      - ``CTRL``
      - RW
      - 0
-     - 0 ``enable``; 1 ``lms_enable``; 2 ``start_page``
+     - 0 ``enable``; 1 ``lms_enable``; 2 ``start_page``; 7:4 ``mute``, beam b
+       at bit 4 + b (release 1.2)
    * - 0x0002
      - ``START_FRAME``
      - RW
@@ -356,6 +357,46 @@ Top registers
 ``running`` is 1 from the moment ``tx_ready`` may rise after ``enable`` until
 ``enable`` is cleared or the core is reset. Writing 1 to a sticky bit of
 ``STATUS`` clears it.
+
+Beam mute
+~~~~~~~~~
+
+While ``CTRL.mute[b]`` is 1, beam b's words on ``dac_data`` (bits ``48b`` to
+``48b + 47``) are zero and the neighbour beams ``b - 1`` and ``b + 1`` (modulo 4)
+leave as if beam b's samples were zero. ``dac_valid`` and the other beams'
+timing do not change. Release 1.1 reads 0 in bits 7:4 and ignores writes to
+them.
+
+A transfer takes ``mute`` as ``CTRL`` holds it 9 cycles after the transfer, for
+its X and Y halves and for both neighbours' sums. For a write that the core
+makes in cycle ``w`` (``CTRL`` holds the new value from cycle ``w + 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer in cycle
+     - ``dac_valid`` in cycle
+     - ``mute`` used
+   * - ``w - 9`` or earlier
+     - ``w + 7`` or earlier
+     - the old value
+   * - ``w - 8`` or later
+     - ``w + 8`` or later
+     - the new value
+
+Cycle ``w`` ends with the sixth ``core_clk`` rising edge after the ``cfg_clk``
+rising edge that sends the request, which is the second ``cfg_clk`` rising edge
+that samples ``reg_req`` high. In silicon it may end one edge later. A
+transfer made before the first ``cfg_clk`` edge that samples ``reg_req`` high
+always keeps the old value, and one made after ``reg_ack`` rises always has the
+new value. ``core_rst_n`` clears ``mute``; ``cfg_rst_n`` alone does not change
+it. A ``CTRL`` write that was not yet acknowledged at a core reset is made after
+the reset and follows the same rule from the cycle in which it is made. A read
+of ``CTRL`` returns ``mute`` in bits 7:4 and 0 in bit 3. Because ``mute`` shares
+``CTRL`` with ``enable``, it is changed by a read-modify-write of ``CTRL``.
+
+The bound at the first ``cfg_clk`` edge holds with 0.65 ns to spare at a
+``cfg_clk`` period of 20 ns and needs a period of at least 19.35 ns.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~

@@ -172,6 +172,62 @@ taps, loaded from the weight store, and selected by the same bank tag as the
 sample. The co-beam stage uses 16 real multipliers a cycle: polarization X in
 the first two cycles of its slot and polarization Y in the last two.
 
+Beam mute
+~~~~~~~~~
+
+From release 1.2, ``CTRL.mute`` (bits 7:4, beam ``b`` at bit ``4 + b``) stops a
+beam's transmission without changing the timing of the others. While
+``mute[b]`` is set, every transfer of beam ``b`` leaves on ``dac_data`` as zero,
+both polarizations, I and Q, and beam ``b`` is left out of its two neighbours'
+co-beam sums, because a beam that does not transmit leaks nothing into them:
+
+.. code-block:: text
+
+   u'[b][p] = 0 if mute[b] else u[b][p]
+   y[b][p]  = 2048 * u'[b][p] - wL'[b][p] * u'[b-1][p] - wR'[b][p] * u'[b+1][p]
+   wL'[b][p] = wR'[b][p] = 0 if mute[b]
+
+A muted beam's sum is then the rounding offset alone, and its DAC word is
+zero. A neighbour's output is what it would be with beam ``b``'s samples at
+zero. ``dac_valid``, the latency of 16 cycles and the rate of one sample per
+beam every 4 cycles do not change. The partition is not told: it runs its FIR
+and its LMS on beam ``b`` as before (see doc/integration.rst for what the host
+must do about that LMS).
+
+Each transfer takes one value of ``mute`` for all that is built from it: its X
+and Y halves, both components and the two neighbour sums that use it. The
+value is the one that ``CTRL`` holds in cycle ``t + 9`` for a transfer in cycle
+``t``, one cycle before the co-beam stage loads its X half, so a write that
+lands between the X and Y halves of a transfer cannot tear it.
+
+Let the core make a write to ``CTRL`` in cycle ``w``, so that ``CTRL`` holds the
+new value from cycle ``w + 1``. Then:
+
+- the first transfer that the write affects is the first one in cycle
+  ``w - 8`` or later, and its ``dac_valid`` is high in cycle ``w + 8`` or later;
+- the last transfer that leaves with the old value is the last one in cycle
+  ``w - 9`` or earlier, with ``dac_valid`` in cycle ``w + 7`` or earlier.
+
+Cycle ``w`` ends with the sixth rising edge of ``core_clk`` after the ``cfg_clk``
+edge that sends the request across, which is the second rising edge of
+``cfg_clk`` that samples ``reg_req`` high. The first synchronizer stage may
+resolve one cycle later, so in silicon cycle ``w`` can also end with the
+seventh edge. A host can therefore count on two bounds: a transfer made before
+the first ``cfg_clk`` edge that samples ``reg_req`` high keeps the old value,
+and every transfer made after ``reg_ack`` rises has the new one.
+
+``core_rst_n`` clears ``mute`` together with the rest of ``CTRL``, and the first
+transfer after a core reset is unmuted. The exception is a ``CTRL`` write that
+the host had requested and that was not yet acknowledged when the reset came:
+the register port makes it after the reset (section Resets), and it then takes
+effect by the same rule, counted from the cycle in which it is made.
+``cfg_rst_n`` alone leaves ``mute`` as it is, as it leaves every other
+core-side register.
+
+``mute`` shares ``CTRL`` with ``enable``, ``lms_enable`` and ``start_page``, so a
+host changes it by a read-modify-write of ``CTRL``. A write of ``mute`` alone
+clears ``enable``, which stops transmission.
+
 Transmit latency
 ~~~~~~~~~~~~~~~~
 
@@ -588,8 +644,8 @@ cycles after ``core_rst_n`` falls.
        tap and weight banks, correlator, the read sides of all elastic buffers
        and the core side of the register handshake. Through synchronizers it
        also clears the write sides of the elastic buffers and the request toggle
-       of the register port. SRAM contents are kept. ``CTRL.enable`` is 0
-       afterwards. An acknowledged register access stays acknowledged until
+       of the register port. SRAM contents are kept. ``CTRL.enable`` and
+       ``CTRL.mute`` are 0 afterwards. An acknowledged register access stays acknowledged until
        ``reg_req`` falls; an access that was not yet acknowledged is made after
        the reset ends.
      - 16 ``core_clk`` cycles
