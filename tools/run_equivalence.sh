@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 levels=${LEVELS:-xpic_beam xpic_top}
 stage=${NETLIST_STAGE:-final}
 out=${OUT_DIR:-build/eqcheck}
+rtl=${RTL_DIR:-rtl}
 wall=${EQ_WALL_S:-1200}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -16,11 +17,11 @@ status=0
 for level in $levels; do
   case $level in
     xpic_beam)
-      sources="$(ls rtl/common/*.sv rtl/beam/*.sv | sort)"
+      sources="$(ls "$rtl"/common/*.sv "$rtl"/beam/*.sv | sort)"
       boxes=""
       clocks="'core_clk', 'fb_clk'" ;;
     xpic_top)
-      sources="$(ls rtl/common/*.sv rtl/top/*.sv | sort) rtl/beam/xpic_beam.sv"
+      sources="$(ls "$rtl"/common/*.sv "$rtl"/top/*.sv | sort) $rtl/beam/xpic_beam.sv"
       boxes="--blackbox xpic_beam"
       clocks="'core_clk', 'cfg_clk', 'fb_clk0', 'fb_clk1', 'fb_clk2', 'fb_clk3'" ;;
     *) echo "EQCHECK FAIL $level: unknown level"; status=1; continue ;;
