@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
 PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
-.PHONY: $(PHONY_CHECKS) report-cells all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% FORCE
+.PHONY: $(PHONY_CHECKS) report-cells all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% eco-sources eco-synth eco-final FORCE
 
 all: place
 
@@ -163,9 +163,13 @@ check-floorplan: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def $(FINAL
 
 # Utilization by the specification's definition, keep-outs, pins, layers and
 # chains on each level's final database
-check-utilization: build/$(PARTITION)/final.def build/$(TOP)/final.def $(FINAL_VIEW_LEF)
+# on each level's final database, the top's as handed off
+level_final = $(if $(filter $(TOP),$(1)),$(RELEASE_TOP),build/$(1))
+
+check-utilization: build/$(PARTITION)/final.def $(RELEASE_TOP)/final.def $(FINAL_VIEW_LEF)
 	@status=0; \
-	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --routed --def build/$(level)/final.def --netlist build/$(level)/1_synth.v \
+	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --routed --def $(call level_final,$(level))/final.def \
+	  --netlist $(call level_final,$(level))/1_synth.v \
 	  --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) || status=1; ) \
 	exit $$status
 
@@ -407,6 +411,85 @@ gds: beam-gds
 clean-%:
 	rm -rf build/$*
 
+# ECO: BEAM MUTE
+# Release 1.2 changes the top by an ECO on release 1.1's routed top. The RTL
+# and bench changes are patches, applied here to a copy of the sources, so
+# that the sources themselves keep rebuilding release 1.1. The patched RTL is
+# synthesized as the reference of the ECO, and the ECO script brings the
+# change into the routed database and finishes it to fill.
+ECO := beam_mute
+ECO_DIR := eco/$(ECO)
+ECO_SRC := build/eco/$(ECO)
+ECO_LEVEL := $(TOP)_mute
+ECO_BUILD := build/$(ECO_LEVEL)
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_$(TOP)))
+TB_SOURCES := $(sort $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.v))
+MACRO_LEFS_$(ECO_LEVEL) := $(MACRO_LEFS_$(TOP))
+MACRO_GDS_$(ECO_LEVEL) := $(MACRO_GDS_$(TOP))
+
+$(ECO_SRC)/sources.stamp: $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(sort $(wildcard rtl/*/*.sv)) $(TB_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),patch -p1)
+
+$(ECO_SRC)/sources.done: $(ECO_SRC)/sources.stamp
+	@echo "patches of $(ECO)"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@cp -r rtl tb $(ECO_SRC)/
+	@cd $(ECO_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/rtl.patch \
+	  && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/tb.patch
+	@touch $@
+
+eco-sources: $(ECO_SRC)/sources.done
+
+$(ECO_BUILD)/1_synth.stamp: tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(ECO_SRC)/sources.stamp $(call sdc,$(TOP)) $(MACRO_LEFS_$(TOP)) $(MACRO_LIB_$(TOP)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_TOOL) $(call libs,$(TOP)) $(THREADS))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp $(ECO_SRC)/sources.done
+	@echo "synthesis of $(TOP) with $(ECO)"
+	@DESIGN=$(TOP) NETLIST=$@ SDC=$(call sdc,$(TOP)) RTL="$(ECO_RTL)" MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \
+	  SYNTH_LIBS="$(call libs,$(TOP))" BLACKBOXES="$(BLACKBOXES_$(TOP))" THREADS=$(THREADS) \
+	  $(SYNTH_TOOL) > $(@D)/1_synth.log 2>&1 || { tail -30 $(@D)/1_synth.log; exit 1; }
+	@touch $@
+	@grep -E '^cells .*without' $(@D)/1_synth.log
+
+# The ECO reads release 1.1's final database and the timing of its sign-off
+# parasitics, and writes the final database, DEF and netlist of the ECO'd top.
+ECO_INPUTS := $(ECO_DIR)/eco.tcl flow/timing.tcl $(PNR_SETTINGS) $(ECO_SETTINGS) flow/$(TOP).cfg.tcl flow/$(TOP).route.cfg.tcl \
+  $(call sdc,$(TOP)) $(call shift_sdc,$(TOP)) build/$(TOP)/final.odb $(call parasitics,$(TOP)) $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/final.stamp: $(ECO_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE %/done,$^) $(call parasitic_files,$(TOP)),$(PNR_TOOL) $(RC_TOOL) $(RC_SCALES) $(call libs,$(TOP)) $(call fast_libs,$(TOP)))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	@echo "ECO $(ECO) of $(TOP)"
+	@start=$$(date +%s); \
+	DESIGN=$(TOP) CFG=flow/$(TOP).cfg.tcl ROUTE_CFG=flow/$(TOP).route.cfg.tcl SDC=$(call sdc,$(TOP)) SHIFT_SDC=$(call shift_sdc,$(TOP)) \
+	  MACRO_LEFS="$(MACRO_LEFS_$(TOP))" LIBS="$(call libs,$(TOP))" FAST_LIBS="$(call fast_libs,$(TOP))" \
+	  IN=build/$(TOP)/final.odb SPEF_DIR=build/$(TOP)/parasitics NETLIST=$(ECO_BUILD)/1_synth.v OUT=$(ECO_BUILD)/final \
+	  RC_TOOL="$(RC_TOOL)" RC_SCALES="$(RC_SCALES)" ECO_SETTINGS=$(ECO_SETTINGS) $(PNR_TOOL) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }; \
+	echo "eco run time $$(( $$(date +%s) - start )) s, $(THREADS) threads" | tee -a $(ECO_BUILD)/eco.log
+	@touch $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v
+	@grep -E '^(eco |scan chain|utilization)' $(ECO_BUILD)/eco.log || true
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
+	@test -f $@ || { echo "$@ is missing; remove $< to write it again" >&2; exit 1; }
+
+# The GDS of the ECO'd top keeps the top's cell name.
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt build/$(PARTITION)/final.gds
+	@echo "stream of $(ECO_LEVEL)"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_TOOL) -rd design_name=$(TOP) -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS) $(MACRO_GDS_$(TOP))" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/final_gds.log 2>&1 || { tail -30 $(ECO_BUILD)/final_gds.log; exit 1; }
+	@touch $@
+
+# The top that is handed off and that the project's checks judge
+RELEASE_TOP := $(ECO_BUILD)
+RELEASE_SIGNOFF := $(ECO_LEVEL)
+RELEASE_TOP_RTL := $(ECO_SRC)/rtl
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+eco-final: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(call parasitics,$(ECO_LEVEL))
+
 # PROJECT CHECKS
 # Sign-off's function group on the sources of each level, in folders of their own.
 check-function:
@@ -416,41 +499,42 @@ check-function:
 check-unit:
 	tests/unit/run.sh
 
-check-reset-x:
-	tools/run_reset_x.sh
+check-reset-x: $(ECO_SRC)/sources.done
+	RTL_DIR=$(RELEASE_TOP_RTL) tools/run_reset_x.sh
 
 # MTBF
 # The constants come from the cell decks, the resolution times from the
 # routed chip at the slow corner.
-MTBF_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(call parasitics,$(level)))
+MTBF_INPUTS := build/$(PARTITION)/final.v $(call parasitics,$(PARTITION)) $(RELEASE_TOP)/final.v $(call parasitics,$(ECO_LEVEL))
 
 check-mtbf: $(MTBF_INPUTS)
 	python3 scripts/mtbf/measure.py
 	@DESIGN=$(TOP) PARTITION=$(PARTITION) CORNER=slow RC_SCALES="$(RC_SCALES)" SDC=constraints/$(TOP)_func.sdc \
-	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/parasitics/slow.spef \
+	  NETLIST=$(RELEASE_TOP)/final.v SPEF=$(RELEASE_TOP)/parasitics/slow.spef \
 	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/parasitics/slow.spef \
 	  LIBS="$(CELL_LIB_slow) $(SRAM_LIBS_slow)" CROSSINGS=scripts/mtbf/crossings.csv OUT=build/mtbf/resolution_slow.csv \
 	  $(PNR_TOOL) scripts/mtbf/resolution.tcl > build/mtbf/resolution_slow.log 2>&1 || { tail -30 build/mtbf/resolution_slow.log; exit 1; }
 	python3 scripts/mtbf/table.py build/mtbf/constants.json build/mtbf/resolution_slow.csv
 
 # Equivalence of each level's final netlist with its RTL
-check-eq:
-	tools/run_equivalence.sh
+check-eq: build/$(PARTITION)/final.v $(RELEASE_TOP)/final.v $(ECO_SRC)/sources.done
+	LEVELS=$(PARTITION) tools/run_equivalence.sh
+	LEVELS=$(TOP) NETLIST=$(RELEASE_TOP)/final.v RTL_DIR=$(RELEASE_TOP_RTL) tools/run_equivalence.sh
 
 # Scan shift through every chain of the final netlists, both levels
-check-scan:
-	tools/run_scan_shift.sh
+check-scan: build/$(PARTITION)/final.v $(RELEASE_TOP)/final.v
+	TOP_NETLIST=$(RELEASE_TOP)/final.v TOP_CTS_LOG=$(RELEASE_TOP)/eco.log tools/run_scan_shift.sh
 
 # GRAY BUSES
 # Every Gray pointer bus of the four partition instances, timed on the flat
 # chip one corner a session and merged into the table of doc/gray_buses.rst.
 GRAY_CORNERS := slow fast
-GRAY_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(call parasitics,$(level)))
+GRAY_INPUTS := $(MTBF_INPUTS)
 
 define gray_corner
 	@echo "Gray buses of $(TOP), $(1) corner"
 	@DESIGN=$(TOP) PARTITION=$(PARTITION) CORNER=$(1) RC_SCALES="$(RC_SCALES)" SDC=constraints/$(TOP)_func.sdc \
-	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/parasitics/$(1).spef \
+	  NETLIST=$(RELEASE_TOP)/final.v SPEF=$(RELEASE_TOP)/parasitics/$(1).spef \
 	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/parasitics/$(1).spef \
 	  LIBS="$(CELL_LIB_$(1)) $(SRAM_LIBS_$(1))" OUT=build/gray/$(1).csv \
 	  $(PNR_TOOL) flow/gray_table.tcl > build/gray/$(1).log 2>&1 || { tail -30 build/gray/$(1).log; exit 1; }
@@ -471,12 +555,12 @@ check-gray: $(GRAY_INPUTS)
 # RC_SCALES, and adds its ten worst setup and hold endpoints to
 # worst_paths.csv beside the summary.
 FLAT := build/flat
-FLAT_INPUTS := $(foreach level,$(LEVELS),build/$(level)/final.v $(call parasitics,$(level)))
+FLAT_INPUTS := $(MTBF_INPUTS)
 
 define flat_session
 	@echo "flat timing, mode $(1), $(2) corner"
 	@DESIGN=$(TOP) PARTITION=$(PARTITION) MODE=$(1) CORNER=$(2) SDC=constraints/$(TOP)_$(1).sdc \
-	  NETLIST=build/$(TOP)/final.v SPEF=build/$(TOP)/parasitics/$(2).spef \
+	  NETLIST=$(RELEASE_TOP)/final.v SPEF=$(RELEASE_TOP)/parasitics/$(2).spef \
 	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/parasitics/$(2).spef \
 	  RC_SCALES="$(RC_SCALES)" LIBS="$(CELL_LIB_$(2)) $(SRAM_LIBS_$(2))" \
 	  REPORT=$(FLAT)/$(1)_$(2).rpt SUMMARY=$(FLAT)/summary.csv PATHS=$(FLAT)/worst_paths.csv \

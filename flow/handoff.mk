@@ -11,7 +11,11 @@ HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_MODES := func shift
 
-handoff_database = build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.gds
+# The top is handed off from its ECO'd database (RELEASE_TOP), with the
+# ECO's sign-off report.
+handoff_build = $(if $(filter $(TOP),$(1)),$(RELEASE_TOP),build/$(1))
+handoff_report = build/signoff/$(if $(filter $(TOP),$(1)),$(RELEASE_SIGNOFF),$(1))/report.json
+handoff_database = $(addprefix $(call handoff_build,$(1))/,final.odb final.def final.v final.gds)
 handoff_views = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
@@ -41,11 +45,11 @@ $(HANDOFF_WORK)/$(1)/database.stamp: FORCE
 	$$(call stamp,$(call handoff_database,$(1)),sha256sum)
 
 $(HANDOFF_WORK)/$(1)/parasitics.stamp: $(HANDOFF_WORK)/$(1)/database.stamp FORCE
-	$$(call stamp,flow/extract.tcl build/$(1)/final.def $(TECH_LEF) $(CELL_LEF) $(RCX_RULES) $(MACRO_LEFS_$(1)),$(RC_TOOL) $(RC_SCALES))
+	$$(call stamp,flow/extract.tcl $(call handoff_build,$(1))/final.def $(TECH_LEF) $(CELL_LEF) $(RCX_RULES) $(MACRO_LEFS_$(1)),$(RC_TOOL) $(RC_SCALES))
 
 $(HANDOFF_WORK)/$(1)/parasitics.done: $(HANDOFF_WORK)/$(1)/parasitics.stamp
 	@echo "parasitics of $(1)"
-	@DEF=build/$(1)/final.def MACRO_LEFS="$(MACRO_LEFS_$(1))" RC_SCALES="$(RC_SCALES)" OUT=$(HANDOFF_WORK)/$(1)/parasitics \
+	@DEF=$(call handoff_build,$(1))/final.def MACRO_LEFS="$(MACRO_LEFS_$(1))" RC_SCALES="$(RC_SCALES)" OUT=$(HANDOFF_WORK)/$(1)/parasitics \
 	  $(RC_TOOL) flow/extract.tcl > $(HANDOFF_WORK)/$(1)/parasitics.log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/parasitics.log; exit 1; }
 	@touch $$@
 
@@ -55,19 +59,19 @@ $(HANDOFF_WORK)/$(1)/views.sdc: $(call sdc,$(1))
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/database.stamp
 	@mkdir -p $$(@D)
-	@cp build/$(1)/final.gds $$@
+	@cp $(call handoff_build,$(1))/final.gds $$@
 
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/database.stamp
 	@mkdir -p $$(@D)
-	@cp build/$(1)/final.v $$@
+	@cp $(call handoff_build,$(1))/final.v $$@
 
 $(foreach corner,$(CORNERS),$(call handoff_corner,$(1),$(corner)))
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
 
-$(HANDOFF)/$(1)/manifest.csv: scripts/handoff/manifest.py $(call handoff_views,$(1)) $(wildcard build/signoff/$(1)/report.json)
+$(HANDOFF)/$(1)/manifest.csv: scripts/handoff/manifest.py $(call handoff_views,$(1)) $(wildcard $(call handoff_report,$(1)))
 	@python3 scripts/handoff/manifest.py --level $(1) --folder $(HANDOFF)/$(1) --work $(HANDOFF_WORK)/$(1) \
-	  --database $(call handoff_database,$(1)) --signoff build/signoff/$(1)/report.json > $$@.part
+	  --database $(call handoff_database,$(1)) --signoff $(call handoff_report,$(1)) > $$@.part
 	@mv $$@.part $$@
 	@echo "manifest $$@"
 endef
@@ -86,7 +90,7 @@ $(if $(filter $(firstword $(CORNERS)),$(2)),$(HANDOFF)/$(1)/$(1).lef) $(HANDOFF)
 	@echo "timing view of $(1), $(2) corner"
 	@mkdir -p $(HANDOFF)/$(1)
 	@DESIGN=$(1) CFG=flow/$(1).cfg.tcl SDC=$(HANDOFF_WORK)/$(1)/views.sdc CORNER=$(2) LIBS="$(call handoff_libs,$(1),$(2))" \
-	  IN=build/$(1)/final.odb SPEF=$(HANDOFF_WORK)/$(1)/parasitics/$(2).spef OUT=$(HANDOFF)/$(1)/$(1) \
+	  IN=$(call handoff_build,$(1))/final.odb SPEF=$(HANDOFF_WORK)/$(1)/parasitics/$(2).spef OUT=$(HANDOFF)/$(1)/$(1) \
 	  $(PNR_TOOL) flow/abstract.tcl > $(HANDOFF_WORK)/$(1)/view_$(2).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/view_$(2).log; exit 1; }
 	@sed -i '1{/generated-by:/d}' $(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter $(firstword $(CORNERS)),$(2)),$(HANDOFF)/$(1)/$(1).lef)
 
@@ -97,7 +101,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: flow/handoff.tcl constraints/$(1)_$(2).sdc $
   $(HANDOFF_WORK)/$(1)/parasitics.done $(call handoff_macro_lib,$(1),$(3))
 	@echo "constraints of $(1), mode $(2), $(3) corner"
 	@mkdir -p $$(@D)
-	@LIBS="$(call handoff_libs,$(1),$(3))" IN=build/$(1)/final.odb SPEF=$(HANDOFF_WORK)/$(1)/parasitics/$(3).spef \
+	@LIBS="$(call handoff_libs,$(1),$(3))" IN=$(call handoff_build,$(1))/final.odb SPEF=$(HANDOFF_WORK)/$(1)/parasitics/$(3).spef \
 	  SDC=constraints/$(1)_$(2).sdc OUT=$$@ \
 	  $(PNR_TOOL) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; exit 1; }
 
