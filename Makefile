@@ -4,6 +4,19 @@ TOP := xpic_top
 
 include tools/flow.mk
 
+# RELEASE 1.2
+# The top of release 1.2 is release 1.1's routed top changed by the ECO
+# beam_mute. It is the top that is handed off and that the project's checks
+# judge.
+ECO := beam_mute
+ECO_DIR := eco/$(ECO)
+ECO_SRC := build/eco/$(ECO)
+ECO_LEVEL := $(TOP)_mute
+ECO_BUILD := build/$(ECO_LEVEL)
+RELEASE_TOP := $(ECO_BUILD)
+RELEASE_SIGNOFF := $(ECO_LEVEL)
+RELEASE_TOP_RTL := $(ECO_SRC)/rtl
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -241,13 +254,21 @@ build/%/6_route.odb: build/%/6_route.stamp
 # ROUTE CHECK
 # The routed database of each level against its constraints, macros,
 # supplies, routes and slack. It changes nothing, so it runs on every call.
-check-route: build/$(PARTITION)/6_route.odb build/$(TOP)/6_route.odb
+check-route: build/$(PARTITION)/6_route.odb build/$(TOP)/6_route.odb $(RELEASE_TOP)/final.odb
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVEL); do \
 	  echo "route check of $$level"; \
 	  $(MAKE) --no-print-directory -s route-check-$$level || status=1; \
 	done; \
 	exit $$status
+
+# The ECO'd top, from the ECO's own log and router report
+route-check-$(ECO_LEVEL): $(RELEASE_TOP)/final.odb
+	@DESIGN=$(TOP) CFG=flow/$(TOP).cfg.tcl SDC=$(call sdc,$(TOP)) LIBS="$(call libs,$(TOP))" FAST_LIBS="$(call fast_libs,$(TOP))" \
+	  SHIFT_SDC=$(call shift_sdc,$(TOP)) IN=$(RELEASE_TOP)/final.odb LOG=$(RELEASE_TOP)/eco.log DRC=$(RELEASE_TOP)/final_drc.rpt \
+	  PENDING=signoff/pending $(PNR_TOOL) flow/route_check.tcl > $(RELEASE_TOP)/route_check.log 2>&1 \
+	  || { grep -E '^(FAULT|Error|ERROR)' $(RELEASE_TOP)/route_check.log | tail -30; exit 1; }
+	@grep -E '^(route check|routed slack)' $(RELEASE_TOP)/route_check.log
 
 route-check-%:
 	@DESIGN=$* CFG=flow/$*.cfg.tcl SDC=$(call sdc,$*) LIBS="$(call libs,$*)" FAST_LIBS="$(call fast_libs,$*)" \
@@ -417,11 +438,6 @@ clean-%:
 # that the sources themselves keep rebuilding release 1.1. The patched RTL is
 # synthesized as the reference of the ECO, and the ECO script brings the
 # change into the routed database and finishes it to fill.
-ECO := beam_mute
-ECO_DIR := eco/$(ECO)
-ECO_SRC := build/eco/$(ECO)
-ECO_LEVEL := $(TOP)_mute
-ECO_BUILD := build/$(ECO_LEVEL)
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_$(TOP)))
 TB_SOURCES := $(sort $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.v))
 MACRO_LEFS_$(ECO_LEVEL) := $(MACRO_LEFS_$(TOP))
@@ -482,19 +498,15 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt build/$(
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/final_gds.log 2>&1 || { tail -30 $(ECO_BUILD)/final_gds.log; exit 1; }
 	@touch $@
 
-# The top that is handed off and that the project's checks judge
-RELEASE_TOP := $(ECO_BUILD)
-RELEASE_SIGNOFF := $(ECO_LEVEL)
-RELEASE_TOP_RTL := $(ECO_SRC)/rtl
-
 eco-synth: $(ECO_BUILD)/1_synth.v
 eco-final: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(call parasitics,$(ECO_LEVEL))
 
 # PROJECT CHECKS
 # Sign-off's function group on the sources of each level, in folders of their own.
-check-function:
+check-function: $(ECO_SRC)/sources.done
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/beam_function
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_function
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench -j 4 --out build/ci/eco_function
 
 check-unit:
 	tests/unit/run.sh
@@ -591,9 +603,12 @@ report-cells: $(foreach level,$(LEVELS),$(foreach stage,$(CELL_STAGES),build/$(l
 # turn, the hand-off views and their manifests, and the project's own checks
 # on the same databases. The LEF and Liberty views are written before
 # sign-off, whose rebuilt check holds the committed ones to them. Outside CI.
-signoff: beam-final beam-gds top-final top-gds handoff-views $(foreach level,$(LEVELS),$(call parasitics,$(level)))
+# The top is signed off as the ECO of release 1.2, whose configuration holds
+# it to release 1.1's routed top; release 1.1's own top run stands in its
+# release record.
+signoff: beam-final beam-gds top-final top-gds eco-final handoff-views $(call parasitics,$(PARTITION))
 	signoff run signoff/$(PARTITION).toml -j 8
-	signoff run signoff/$(TOP).toml -j 8
+	signoff run signoff/$(ECO_LEVEL).toml -j 8
 	$(MAKE) handoff
 	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-utilization check-reset-x check-mtbf check-unit check-handoff
 

@@ -676,6 +676,10 @@ foreach check {setup hold} {
   }
   puts "[string trimright $line ,] ns"
 }
+puts [format "wns %.3f ns" [sta::worst_slack -max]]
+puts [format "tns %.3f ns" [sta::total_negative_slack -max]]
+puts [format "hold %.3f ns" [sta::worst_slack -min]]
+
 set faults {}
 if { [worst $after setup] < 0 } { lappend faults "setup [ns [worst $after setup]] ns" }
 if { [worst $after hold] < 0 } { lappend faults "hold [ns [worst $after hold]] ns" }
