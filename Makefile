@@ -456,7 +456,7 @@ $(ECO_SRC)/sources.done: $(ECO_SRC)/sources.stamp
 
 eco-sources: $(ECO_SRC)/sources.done
 
-$(ECO_BUILD)/1_synth.stamp: tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(ECO_SRC)/sources.stamp $(call sdc,$(TOP)) $(MACRO_LEFS_$(TOP)) $(MACRO_LIB_$(TOP)) FORCE
+$(ECO_BUILD)/1_synth.stamp: tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(ECO_DIR)/rtl.patch $(RTL_$(TOP)) $(call sdc,$(TOP)) $(MACRO_LEFS_$(TOP)) $(MACRO_LIB_$(TOP)) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_TOOL) $(call libs,$(TOP)) $(THREADS))
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp $(ECO_SRC)/sources.done

@@ -631,17 +631,20 @@ synchronizers, and ``scan_en`` with ``test_mode`` forces the clock gates open.
    * - 24 to 27
      - top
      - ``core_clk``
-     - 826, 826, 826, 824
+     - 830, 827, 829, 824
    * - 28
      - top
      - ``cfg_clk``
      - 93
 
-The lengths come from the scan stitching of the current build
-(build/xpic_beam/5_cts.log and build/xpic_top/5_cts.log). The chains hold
-19,567 flip-flops, and the longest takes 826 shift cycles, 33.04 us at 40 ns.
-The project's scan shift check passed all 29 chains with these lengths on the
-current netlists (make check-scan, runs/closure_1.rst). Only the shift is
+The partition's lengths come from its scan stitching
+(build/xpic_beam/5_cts.log). The top's come from the ECO of release 1.2
+(build/xpic_top_mute/eco.log), which put the four ``CTRL.mute`` flip-flops
+into chain 24 as a group, and each beam's per-transfer copy into the nearest
+link of chain 25 or 26. The chains hold 19,575 flip-flops, and the longest
+takes 830 shift cycles, 33.2 us at 40 ns. The
+project's scan shift check passes all 29 chains with these lengths on the
+partition's and the ECO'd top's netlists (make check-scan, runs/eco_mute_1.rst). Only the shift is
 constrained. No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is
 timed.
 

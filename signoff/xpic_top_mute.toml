@@ -109,14 +109,15 @@ from = ["*u_reg_port*response_data"]
 reason = "read data held stable while the acknowledge toggle crosses"
 
 # FROZEN LAYOUT
-# Release 1.1's routed top as make rebuilds it. Excepted: the eight new
-# flip-flops, which join clock leaves and so change the tree's sinks; the
-# fill, which is taken out where new cells stand and placed again.
+# Release 1.1's routed top as make rebuilds it. Excepted are the cells that
+# the change adds to the clock tree: the eight new flip-flops and the five leaf
+# buffers that clock them, each driven from the parent net of the nearest
+# register leaf, since every leaf near them already has eight loads.
 [frozen]
 start = "build/xpic_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_top_regs.ctrl_mute*", "u_cobeam.muted*"]
-reason = "u_top_regs.ctrl_mute* and u_cobeam.muted* are the four CTRL.mute bits and the four per-transfer copies that the change adds; each is a new sink of an existing clock leaf"
+except = ["u_top_regs.ctrl_mute*", "u_cobeam.muted*", "clkbuf_eco_mute*"]
+reason = "u_top_regs.ctrl_mute* are the four CTRL.mute bits and u_cobeam.muted* their per-transfer copies, which the change adds as new sinks of the clock tree; clkbuf_eco_mute* are the five new leaf buffers that clock them (one for the CTRL bits, one for each beam's copy)"
 
 [[goal]]
 figure = "cells_moved"

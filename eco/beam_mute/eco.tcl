@@ -185,10 +185,70 @@ proc flop_nets { pattern pin } {
   return [dict values $nets]
 }
 
+# Register leaves of the core_clk tree: every load is a flip-flop's clock
+# pin, so that a new flip-flop gets the latency of its neighbours and not that
+# of a partition pin, a clock gate or the trunk.
+proc leaf_middle { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    if { [[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] } {
+      return {}
+    }
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] == 0 || [llength [$net getBTerms]] > 0 } { return {} }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 set clock_leaves {}
 foreach net [$block getNets] {
-  if { [string match clknet_leaf_*_core_clk [$net getName]] } { lappend clock_leaves $net }
+  if { ![string match clknet_leaf_*_core_clk [$net getName]] } { continue }
+  set place [leaf_middle $net]
+  if { [llength $place] == 2 } { lappend clock_leaves [list $net {*}$place] }
 }
+puts "eco clock: [llength $clock_leaves] register leaves of core_clk"
+
+# A new leaf for a group of new flip-flops at a point: a copy of the driver
+# of the nearest register leaf whose parent net has a free load, driven from
+# that parent net, so that the group's latency matches its neighbours'.
+set new_leaves 0
+proc clock_leaf { x y } {
+  set order [lsort -integer -index 1 [lmap leaf $::clock_leaves {
+    lassign $leaf net lx ly
+    list $net [expr {abs($lx - $x) + abs($ly - $y)}]
+  }]]
+  foreach entry $order {
+    lassign $entry net distance
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver eq "" } { continue }
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if { [llength $inputs] != 1 } { continue }
+    set parent [[lindex $inputs 0] getNet]
+    if { $parent eq "NULL" || $parent eq "" || [loads $parent] >= 8 } { continue }
+    set master [[$driver getMaster] getName]
+    set name clkbuf_eco_mute_$::new_leaves
+    set buffer [cell $name $master $x $y]
+    join_pin $buffer [[[lindex $inputs 0] getMTerm] getName] $parent
+    set leaf [net clknet_eco_mute_${::new_leaves}_core_clk]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isOutputSignal] } { join_pin $buffer [[$iterm getMTerm] getName] $leaf }
+    }
+    $leaf setSigType CLOCK
+    incr ::new_leaves
+    puts [format "eco clock: %s (%s) from %s, beside leaf %s %.1f um away" $name $master [$parent getName] \
+      [$net getName] [expr {double($distance) / $::dbu}]]
+    return $leaf
+  }
+  error "no register leaf whose parent net has a free load"
+}
+
 set scan_enables {}
 foreach net [$block getNets] {
   if { [string match scan_enable_* [$net getName]] } { lappend scan_enables $net }
@@ -202,9 +262,9 @@ proc escaped { name } {
   return [string map {\[ \\[ \] \\]} $name]
 }
 
-proc flop { name x y } {
+proc flop { name x y clock } {
   set inst [cell "[escaped $name]\$_DFFE_PP0P_" sg13g2_sdfrbpq_1 $x $y]
-  join_pin $inst CLK [nearest_net $::clock_leaves $x $y]
+  join_pin $inst CLK $clock
   join_pin $inst RESET_B [nearest_net $::reset_nets $x $y]
   join_pin $inst SCE [nearest_net $::scan_enables $x $y]
   join_pin $inst Q [net [escaped $name]]
@@ -266,8 +326,9 @@ set ctrl_read [gate eco_mute_ctrl_read sg13g2_nor2b_1 $x $y [list A $write_enabl
 # Written from data bits 7:4, held otherwise, beside CTRL's other fields
 lassign [middle [list [register $regs.ctrl_enable] [register $regs.ctrl_lms_enable] [register $regs.ctrl_start_page]]] x y
 set mute_flops {}
+set clock [clock_leaf $x $y]
 for { set b 0 } { $b < 4 } { incr b } {
-  set inst [flop [bit $regs.ctrl_mute $b] $x $y]
+  set inst [flop [bit $regs.ctrl_mute $b] $x $y $clock]
   set data [register_q [bit $regs.access_wdata [expr {4 + $b}]]]
   set next [gate eco_mute_ctrl_next_$b sg13g2_mux2_1 $x $y [list A0 [pin_net $inst Q] A1 $data S $ctrl_write]]
   join_pin $inst D $next
@@ -285,8 +346,10 @@ for { set b 0 } { $b < 4 } { incr b } {
 }
 
 # TRANSFER MUTE
-# Taken from CTRL when stage 9 of a transfer is high, near each beam's
-# operand registers
+# Taken from CTRL when stage 9 of a transfer is high. Each beam's flip-flop
+# stands amid that beam's operand registers, on a clock leaf of its own, so
+# that its fanout stays local and no new net crosses the other beams'
+# multipliers.
 set muted_flops {}
 for { set b 0 } { $b < 4 } { incr b } {
   set names {}
@@ -294,7 +357,7 @@ for { set b 0 } { $b < 4 } { incr b } {
     lappend names [register [bit u_cobeam.sample $k]] [register [bit u_cobeam.weight $k]]
   }
   lassign [middle $names] x y
-  set inst [flop [bit u_cobeam.muted $b] $x $y]
+  set inst [flop [bit u_cobeam.muted $b] $x $y [clock_leaf $x $y]]
   set next [gate eco_mute_transfer_next_$b sg13g2_mux2_1 $x $y \
     [list A0 [pin_net $inst Q] A1 [pin_net [lindex $mute_flops $b] Q] S [register_q [bit u_cobeam.stage 9]]]]
   join_pin $inst D $next
@@ -320,13 +383,19 @@ for { set b 0 } { $b < 4 } { incr b } {
 puts "eco edit: [llength $mute_flops] CTRL flip-flops, [llength $muted_flops] transfer flip-flops, $masks operand masks"
 
 # SCAN
-# Each group of new flip-flops goes into the core_clk chain link nearest to
-# it: the flip-flop whose scan input came from the link's driver now takes it
-# from the group's last flip-flop.
+# Each group of new flip-flops goes into a core_clk chain link near it: the
+# flip-flop whose scan input came from the link's driver now takes it from
+# the group's last flip-flop. The link's driver must have 1 ns of setup slack,
+# because the new scan input lengthens its functional net.
+proc setup_slack { inst } {
+  set pins [get_pins "[$inst getName]/Q"]
+  if { [llength $pins] != 1 } { error "no timing pin [$inst getName]/Q" }
+  return [get_property $pins slack_max]
+}
+
 proc stitch { group } {
   lassign [middle $group] x y
-  set best ""
-  set best_distance 0
+  set links {}
   foreach inst [$::block getInsts] {
     if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || $inst in $group } { continue }
     if { ![string match clknet_leaf_*_core_clk [[[$inst findITerm CLK] getNet] getName]] } { continue }
@@ -338,10 +407,15 @@ proc stitch { group } {
     }
     if { $driver eq "" || [[$driver getMTerm] getName] ne "Q" || [$driver getInst] in $group } { continue }
     lassign [centre $inst] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if { $best eq "" || $distance < $best_distance } {
+    lappend links [list $inst [$driver getInst] [expr {abs($ix - $x) + abs($iy - $y)}]]
+  }
+  set best ""
+  foreach entry [lsort -integer -index 2 $links] {
+    lassign $entry inst driver distance
+    set slack [setup_slack $driver]
+    if { $slack >= 1.0 } {
       set best $inst
-      set best_distance $distance
+      break
     }
   }
   if { $best eq "" } { error "no chain link near the group of [[lindex $group 0] getName]" }
@@ -351,10 +425,11 @@ proc stitch { group } {
     set previous [pin_net $inst Q]
   }
   join_pin $best SCD $previous
-  puts "eco scan: [llength $group] flip-flops ahead of [$best getName]"
+  puts [format "eco scan: %d flip-flops ahead of %s, %.1f um away, link driver %s with %.3f ns of slack" \
+    [llength $group] [$best getName] [expr {double($distance) / $::dbu}] [$driver getName] $slack]
 }
 stitch $mute_flops
-stitch $muted_flops
+foreach inst $muted_flops { stitch [list $inst] }
 
 # REGISTERS AGAINST THE PATCHED NETLIST
 # The database must hold exactly the registers of the synthesized patched
