@@ -361,7 +361,9 @@ muted beam's word exactly zero for any sample and weight.
      - The specification and doc/interface.rst state the exception and that
        the replayed write follows the same cycle rule from the cycle in
        which it is made.
-     - bench sequences of the mute (core reset while muted)
+     - not tested: the bench resets the core while muted only with no
+       ``CTRL`` write in flight (runs ``handshake`` and ``enable`` with
+       ``+mute``); the replayed write is a known miss of the patched bench
    * - E4
      - With no mute sequences the existing bench never sets ``CTRL`` bits 7:4
        and reads back only bits 2:0, so a capture one cycle early or late

@@ -29,3 +29,14 @@ xpic_top,setup_slack_ns,0.297501
 xpic_top,synth_cells,20612
 xpic_top,timed_endpoints,19291
 xpic_top,wire_length_um,2.97842e+06
+xpic_top_mute,bench_cycles_per_sample,4
+xpic_top_mute,bench_latency_cycles,16
+xpic_top_mute,cell_area_um2,464731
+xpic_top_mute,core_area_um2,5.55405e+06
+xpic_top_mute,die_area_um2,5.97695e+06
+xpic_top_mute,hold_slack_ns,0.119062
+xpic_top_mute,period_ns,6.45
+xpic_top_mute,power_mw,138.928
+xpic_top_mute,setup_slack_ns,0.256232
+xpic_top_mute,synth_cells,20671
+xpic_top_mute,wire_length_um,3.00639e+06
