@@ -34,9 +34,13 @@ xpic_top_mute,bench_latency_cycles,16
 xpic_top_mute,cell_area_um2,464731
 xpic_top_mute,core_area_um2,5.55405e+06
 xpic_top_mute,die_area_um2,5.97695e+06
+xpic_top_mute,excepted_endpoints,188
+xpic_top_mute,exceptions,11
 xpic_top_mute,hold_slack_ns,0.119062
+xpic_top_mute,max_delays_ns,5
 xpic_top_mute,period_ns,6.45
 xpic_top_mute,power_mw,138.928
 xpic_top_mute,setup_slack_ns,0.256232
 xpic_top_mute,synth_cells,20671
+xpic_top_mute,timed_endpoints,19327
 xpic_top_mute,wire_length_um,3.00639e+06
