@@ -70,7 +70,7 @@ $(foreach corner,$(CORNERS),$(call handoff_corner,$(1),$(corner)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
 
 $(HANDOFF)/$(1)/manifest.csv: scripts/handoff/manifest.py $(call handoff_views,$(1)) $(wildcard $(call handoff_report,$(1)))
-	@python3 scripts/handoff/manifest.py --level $(1) --folder $(HANDOFF)/$(1) --work $(HANDOFF_WORK)/$(1) \
+	@python3 scripts/handoff/manifest.py --level $(1) --build $(call handoff_build,$(1)) --folder $(HANDOFF)/$(1) --work $(HANDOFF_WORK)/$(1) \
 	  --database $(call handoff_database,$(1)) --signoff $(call handoff_report,$(1)) > $$@.part
 	@mv $$@.part $$@
 	@echo "manifest $$@"

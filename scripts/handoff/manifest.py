@@ -36,21 +36,21 @@ def commit_state():
     return commit, dirty
 
 
-def view_of(level, name):
+def view_of(level, name, build):
     """View, mode, corner, the database file it is written from, and its other inputs."""
-    odb = f"build/{level}/final.odb"
+    odb = f"{build}/final.odb"
     if name == f"{level}.gds":
-        return "gds", "", "", f"build/{level}/final.gds", ""
+        return "gds", "", "", f"{build}/final.gds", ""
     if name == f"{level}.lef":
         return "lef", "", "", odb, ""
     if name == f"{level}.v":
-        return "netlist", "", "", f"build/{level}/final.v", ""
+        return "netlist", "", "", f"{build}/final.v", ""
     match = re.fullmatch(rf"{re.escape(level)}_({'|'.join(CORNERS)})\.(lib|spef)", name)
     if match:
         corner, kind = match.groups()
         if kind == "lib":
             return "liberty", "func", corner, odb, f"{level}_{corner}.spef constraints/{level}_func.sdc"
-        return "spef", "", corner, f"build/{level}/final.def", ""
+        return "spef", "", corner, f"{build}/final.def", ""
     match = re.fullmatch(rf"{re.escape(level)}_({'|'.join(MODES)})_({'|'.join(CORNERS)})\.sdc", name)
     if match:
         mode, corner = match.groups()
@@ -116,7 +116,7 @@ def write(arguments):
 
     rows = []
     for name in sorted(os.listdir(arguments.folder)):
-        found = view_of(level, name)
+        found = view_of(level, name, arguments.build or f"build/{level}")
         if found is None:
             continue
         view, mode, corner, database, inputs = found
@@ -168,6 +168,7 @@ def main():
     parser.add_argument("--folder")
     parser.add_argument("--work", help="folder of the sessions' logs")
     parser.add_argument("--database", nargs="+", default=[])
+    parser.add_argument("--build", help="folder of the level's final database (default build/LEVEL)")
     parser.add_argument("--signoff")
     arguments = parser.parse_args()
     if arguments.verify:
