@@ -55,3 +55,4 @@ release_1_1,both,release from a clean checkout,0.298,0.000,0.043,0,0,,33729bf,ma
 eco_mute_1 A,xpic_top_mute,ECO on release 1.1's final top,0.082,0.000,0.099,,0,,c2b5b96,new flip-flops on nets named as leaves; flat core_clk skew 1.444 ns (limit 0.8): two of them clock a partition pin and clock gates
 eco_mute_1 B,xpic_top_mute,ECO on release 1.1's final top,0.083,0.000,0.099,,0,,61f9a3c,two new leaf buffers and one cluster of transfer flip-flops (work tree); flat func setup 0.088 ns with the scan link on u_cobeam.sample[4] and 0.092 ns with it moved
 eco_mute_1 C,xpic_top_mute,ECO on release 1.1's final top,0.082,0.000,0.099,,0,464731,8a24fb3,kept: five leaf buffers and a copy per beam among its registers; 270 cells added and none moved; flat func setup 0.103 ns; sign-off slack 0.256 / 0.119 ns
+release_1_2,both,release from a clean checkout,0.256,0.000,0.043,0,0,,55bc54e,make signoff then signoff run --release PASS at both levels with lock; hand-off read back; top power 138.93 mW; ECO 270 cells added and none moved
