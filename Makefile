@@ -446,12 +446,17 @@ MACRO_GDS_$(ECO_LEVEL) := $(MACRO_GDS_$(TOP))
 $(ECO_SRC)/sources.stamp: $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(sort $(wildcard rtl/*/*.sv)) $(TB_SOURCES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),patch -p1)
 
+# The copy is patched in a folder of its own and moved in place whole, so
+# that a make beside this one never sees it half patched.
 $(ECO_SRC)/sources.done: $(ECO_SRC)/sources.stamp
 	@echo "patches of $(ECO)"
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	@cp -r rtl tb $(ECO_SRC)/
-	@cd $(ECO_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/rtl.patch \
-	  && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/tb.patch
+	@work=$$(mktemp -d $(ECO_SRC)/patch.XXXXXX); \
+	cp -r rtl tb $$work/; \
+	( cd $$work && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/rtl.patch \
+	  && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/tb.patch ) || { rm -rf $$work; exit 1; }; \
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb; \
+	mv -T $$work/rtl $(ECO_SRC)/rtl && mv -T $$work/tb $(ECO_SRC)/tb; \
+	rmdir $$work
 	@touch $@
 
 eco-sources: $(ECO_SRC)/sources.done
@@ -613,7 +618,9 @@ signoff: beam-final beam-gds top-final top-gds eco-final handoff-views $(call pa
 	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-utilization check-reset-x check-mtbf check-unit check-handoff
 
 # The test command of the README: every check, with a closing count.
-check:
+# The patched sources are made once ahead, since three of the targets
+# read them.
+check: eco-sources
 	@scripts/check_all.sh check-function check-unit check-reset-x ci-flow
 
 include flow/handoff.mk
