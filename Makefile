@@ -22,7 +22,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-PHONY_CHECKS := check check-function check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
+PHONY_CHECKS := check check-function check-function-beam check-function-top check-function-eco check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
 .PHONY: $(PHONY_CHECKS) report-cells all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% eco-sources eco-synth eco-final FORCE
 
 all: place
@@ -507,10 +507,24 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 eco-final: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(call parasitics,$(ECO_LEVEL))
 
 # PROJECT CHECKS
-# Sign-off's function group on the sources of each level, in folders of their own.
-check-function: $(ECO_SRC)/sources.done
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/beam_function
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_function
+# Sign-off's function group on the sources of each level, in folders of their
+# own. Sign-off builds the bench three times a configuration (bench, coverage
+# and mutants), each build a make of four jobs, and one translation unit, the
+# testbench's main sequence, holds a build to one core for about eight
+# minutes. With 12 cores a configuration runs its three builds at once, so the
+# three configurations run side by side in CI (runs/ci_time_1.rst).
+FUNCTION_CORES := 12
+
+check-function: check-function-beam check-function-top check-function-eco
+
+check-function-beam:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/beam_function
+
+check-function-top:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/top_function
+
+# One bench build, so four cores
+check-function-eco: $(ECO_SRC)/sources.done
 	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench -j 4 --out build/ci/eco_function
 
 check-unit:
@@ -621,6 +635,6 @@ signoff: beam-final beam-gds top-final top-gds eco-final handoff-views $(call pa
 # The patched sources are made once ahead, since three of the targets
 # read them.
 check: eco-sources
-	@scripts/check_all.sh check-function check-unit check-reset-x ci-flow
+	@scripts/check_all.sh check-function-beam check-function-top check-function-eco check-unit check-reset-x ci-flow
 
 include flow/handoff.mk
