@@ -97,3 +97,115 @@ sign-off's guidance sets. At -j 4 the mutant runs and proofs took 2.8 minutes
 (xpic_beam) and 6.7 minutes (xpic_top) after their builds. The seven builds,
 three for each level's configuration and one for the ECO's, took 8.2 to 9.0
 minutes each, about 3,600 s of the 4,190.
+
+Change
+------
+
+The cause is sign-off's build scheduling against a bench whose builds cannot
+use their cores, so the fix gives sign-off the cores to overlap them:
+
+- ``make check`` starts the three function runs as targets of their own
+  (check-function-beam, check-function-top, check-function-eco) beside
+  check-unit, check-reset-x and ci-flow. ``make check-function`` still runs
+  all three.
+- Each level's run takes ``-j 12``, so its three builds start together. A
+  trial of the xpic_beam run alone at ``-j 12`` ran three compilers at once
+  and took 640 s where it had taken 1,655. The ECO's run has one build and
+  keeps ``-j 4``.
+
+The pinned counts add up to 32 (12, 12, 4 and the flow's 4), more than the 15
+cores, because sign-off books four cores for each build and each build uses
+one of them. The load that the sampler measured is the figure that matters,
+and it stayed under 15 (below).
+
+Weighed and left as they are:
+
+- Every bench run stays. The bench's files are locked, and the 12 runs take
+  13.6 s together, so the runs were never the cost.
+- The two levels' configurations build the same bench from the same sources,
+  but each sign-off run builds its own, and nothing in the project can share
+  a build between them.
+- The top's stages wait for the partition's final views, because release
+  1.1's top was built from them. Starting the top from the placed abstract
+  would change the databases that make must rebuild exactly.
+- The MTBF constants (circuit simulation, no layout input) wait for the
+  flow. Moving them ahead would shorten ci-flow, but the xpic_top function
+  run ends at 841 s, 7 s before ci-flow, so CI would gain 7 s at most.
+- The flow's own thread count stays at 4. The layout stages repeat exactly
+  at that count, and the release databases were built with it.
+
+Rehearsal 2
+-----------
+
+Commit 8c6ebb7 was run the same way, alone on the machine. It was green in
+848 s (14.1 minutes). Per step (runs/ci_steps_2.csv, generated like the
+first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rehearsal 1, start to end (s)
+     - rehearsal 2, start to end (s)
+   * - xpic_beam lock, design, bench, coverage, mutants
+     - 2 to 1,659 (-j 4)
+     - 4 to 727 (-j 12)
+   * - xpic_top lock, design, bench, coverage, mutants
+     - 1,658 to 3,668 (-j 4)
+     - 4 to 841 (-j 12)
+   * - xpic_top_mute lock, design, bench
+     - 3,668 to 4,190 (-j 4)
+     - 4 to 532 (-j 4)
+   * - check-unit, check-reset-x
+     - 1 to 22
+     - 4 to 40
+   * - ci-flow: both levels to their final databases and views
+     - 2 to 260
+     - 4 to 288
+   * - ci-flow: floorplan check, early sign-off
+     - 259 to 310
+     - 288 to 335
+   * - ci-flow: route checks with the ECO
+     - 310 to 411
+     - 335 to 447
+   * - ci-flow: equivalence, scan, Gray, flat timing
+     - 412 to 485
+     - 447 to 520
+   * - ci-flow: MTBF, utilization
+     - 486 to 681
+     - 520 to 848
+   * - total
+     - 4,190
+     - 848
+
+Sign-off's own seconds for each check:
+
+.. code-block:: text
+
+                      rehearsal 1 (-j 4)              rehearsal 2 (-j 12, side by side)
+   xpic_beam          bench 1501 coverage 1499 mutants 1655   bench 538 coverage 595 mutants 721
+   xpic_top           bench 1090 coverage 1607 mutants 2009   bench 526 coverage 588 mutants 835
+   xpic_top_mute      bench 520                               bench 526
+
+The machine's load, in 30 s means of every process's own processor time,
+peaked at 13.5 cores, when both levels ran their mutants, and averaged 8.9
+over the run. The chain that sets the total is now two chains of equal
+length: the xpic_top function run (841 s, of which about 530 s is its
+builds) and ci-flow (848 s, of which the MTBF simulations took 315 s under
+that load against 184 s alone). The builds are a floor that the project
+cannot lower without changing the locked bench.
+
+Results repeat. The final DEFs of both levels and the ECO'd top and its
+netlist are byte for byte those of the release build (final.def
+6939cfa03889, a3f7c59c854d and 7a948d9642ec, first 12 digits of SHA-256),
+and the flow logged the same slacks. Every mutant has the same verdict in
+both rehearsals but one: xpic_beam mutant 107 was "caught" in the first and
+"hung" in the second, and both count as caught. With runs side by side, the
+run that sign-off names for a mutant is the first to end, so that column
+changes with timing at any count above one, as it already did at -j 4. The
+figures (100% and 95% at the partition, 96.7% and 90% at the top) and the
+survivors (90; 2, 96 and 102) are unchanged.
+
+Not measured: CI's own machine. The counts are pinned for this machine's 15
+cores, and a machine with fewer would run the function checks slower, not
+differently.

@@ -56,3 +56,5 @@ eco_mute_1 A,xpic_top_mute,ECO on release 1.1's final top,0.082,0.000,0.099,,0,,
 eco_mute_1 B,xpic_top_mute,ECO on release 1.1's final top,0.083,0.000,0.099,,0,,61f9a3c,two new leaf buffers and one cluster of transfer flip-flops (work tree); flat func setup 0.088 ns with the scan link on u_cobeam.sample[4] and 0.092 ns with it moved
 eco_mute_1 C,xpic_top_mute,ECO on release 1.1's final top,0.082,0.000,0.099,,0,464731,8a24fb3,kept: five leaf buffers and a copy per beam among its registers; 270 cells added and none moved; flat func setup 0.103 ns; sign-off slack 0.256 / 0.119 ns
 release_1_2,both,release from a clean checkout,0.256,0.000,0.043,0,0,,55bc54e,make signoff then signoff run --release PASS at both levels with lock; hand-off read back; top power 138.93 mW; ECO 270 cells added and none moved
+ci_time_1 rehearsal 1,both,CI rehearsal alone to final databases and checks,,,,,,,b806969,green in 4190 s; three function sign-off runs one after another at -j 4 set the total
+ci_time_1 rehearsal 2,both,CI rehearsal alone to final databases and checks,,,,,,,8c6ebb7,green in 848 s; function runs side by side at -j 12 for each level; final DEFs byte-equal to the release's so flow figures as release_1_2
