@@ -163,4 +163,5 @@ same partial run. The top's LEF written from the ECO'd database is
 byte-equal to release 1.1's, and only its Liberty views changed. The whole
 sign-off is in runs/release_1_2.rst.
 
-Not checked here: the stricter antenna deck was not run on the ECO'd GDS.
+Not checked here: the stricter antenna deck, which ran later on the ECO'd
+GDS with 0 items (runs/release_1_2.rst).

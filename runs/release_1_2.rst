@@ -84,5 +84,25 @@ Figures of the README against these runs:
      - 0.725 ns
      - make check-flat in the clone: the same
 
-Not run: the kit's stricter antenna deck on the ECO'd GDS, and a timed CI
-rehearsal.
+Not run in the release itself: the kit's stricter antenna deck on the ECO'd
+GDS, and a timed CI rehearsal. Both were run afterwards, below.
+
+Checked after the release
+-------------------------
+
+The stricter antenna deck (the kit's antenna.drc with a driver's diode
+counted only where one is drawn, written at run time as ``signoff help
+closing`` gives it) ran by hand on the ECO'd top's GDS with the partitions
+merged in (final.gds, SHA-256 6fa9f536c3cb..., from the databases above). It
+took 1,012 s and reported 0 items over its 32 rules. Its report is written
+beside the input GDS, in the build folder.
+
+The CI rehearsals are in runs/ci_time_1.rst. Their final DEFs are byte for
+byte the ones of this release.
+
+The partition's and the top's timing views are written one corner a session
+from constraints without ``set_driving_cell`` (Makefile, ABSTRACT and FINAL
+VIEWS). The committed views hold each corner's own delays, for example the
+first clock-to-output arc of xpic_beam at 0.61 ns (fast), 0.90 ns (typ) and
+1.42 ns (slow), and of xpic_top at 1.03, 1.53 and 2.42 ns, so the fast views
+do not carry the slow corner's delays.
