@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Samples the process tree of a CI run, and tables its steps."""
 import csv
 import json
 import os
