@@ -10,7 +10,10 @@ running on the machine (15 cores, 48 GB). It was green in 4,190 s (70 minutes)
 against the aim of 30. ``scripts/ci/timeline.py`` sampled the run's process
 tree once a second and wrote runs/ci_steps_1.csv, one row per tool call with
 its make target, start, end, pinned thread count and the cores it used on
-average (its processor time over its wall time). That file is generated.
+average (its processor time over its wall time). That file is generated:
+``scripts/ci/timeline.py record PID SAMPLES`` samples the tree under the
+process PID until it ends, and ``scripts/ci/timeline.py table SAMPLES CSV``
+writes the table.
 
 ``make check`` starts four targets side by side. Their spans:
 
