@@ -58,3 +58,4 @@ eco_mute_1 C,xpic_top_mute,ECO on release 1.1's final top,0.082,0.000,0.099,,0,4
 release_1_2,both,release from a clean checkout,0.256,0.000,0.043,0,0,,55bc54e,make signoff then signoff run --release PASS at both levels with lock; hand-off read back; top power 138.93 mW; ECO 270 cells added and none moved
 ci_time_1 rehearsal 1,both,CI rehearsal alone to final databases and checks,,,,,,,b806969,green in 4190 s; three function sign-off runs one after another at -j 4 set the total
 ci_time_1 rehearsal 2,both,CI rehearsal alone to final databases and checks,,,,,,,8c6ebb7,green in 848 s; function runs side by side at -j 12 for each level; final DEFs byte-equal to the release's so flow figures as release_1_2
+mutant_draws_1,xpic_top_mute,mutant check with seeds 11 12 13,,,,,,,9d0d3cc,all modules 73.3% / 90% / 70% (bar 85%) and control 75% / 75% / 65% (bar 70%): seeds 11 and 13 fail; default draw 96.7% / 90%
