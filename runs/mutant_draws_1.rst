@@ -66,4 +66,40 @@ accesses to unmapped addresses that alias a register, a core reset in the
 middle of feedback traffic followed by a check of the first window after it,
 and feedback frames whose numbers do not match the pilot window's.
 
-Not run: draws of the partition's own configuration, and any draw at -j 12.
+The partition's own configuration
+---------------------------------
+
+The same three draws of signoff/xpic_beam.toml, whose mutants are drawn from
+the partition's modules alone, took 12 to 15 minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules (bar 85%)
+     - control logic (bar 70%)
+     - verdict
+   * - default (release run)
+     - 100%, 30 of 30
+     - 95%, 19 of 20
+     - pass
+   * - seed 11
+     - 83.3%, 25 of 30
+     - 70%, 14 of 20
+     - fail
+   * - seed 12
+     - 93.3%, 28 of 30
+     - 85%, 17 of 20
+     - pass
+   * - seed 13
+     - 93.3%, 28 of 30
+     - 85%, 17 of 20
+     - pass
+
+Of its 21 survivors, 15 are again in the feedback bookkeeping (pilot window,
+``fb_report_use``, elastic buffer, tap store prefetch and LMS client, LMS
+line), 3 are lost resets of registers written before use (``head_header``,
+``tag_valid``, ``dsk_head_frame``), and the rest are an SRAM address bit, a
+clock gate's clock pin and the correlator's start.
+
+Not run: any draw at -j 12.

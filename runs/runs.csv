@@ -59,3 +59,4 @@ release_1_2,both,release from a clean checkout,0.256,0.000,0.043,0,0,,55bc54e,ma
 ci_time_1 rehearsal 1,both,CI rehearsal alone to final databases and checks,,,,,,,b806969,green in 4190 s; three function sign-off runs one after another at -j 4 set the total
 ci_time_1 rehearsal 2,both,CI rehearsal alone to final databases and checks,,,,,,,8c6ebb7,green in 848 s; function runs side by side at -j 12 for each level; final DEFs byte-equal to the release's so flow figures as release_1_2
 mutant_draws_1,xpic_top_mute,mutant check with seeds 11 12 13,,,,,,,9d0d3cc,all modules 73.3% / 90% / 70% (bar 85%) and control 75% / 75% / 65% (bar 70%): seeds 11 and 13 fail; default draw 96.7% / 90%
+mutant_draws_1,xpic_beam,mutant check with seeds 11 12 13,,,,,,,9d0d3cc,all modules 83.3% / 93.3% / 93.3% (bar 85%) and control 70% / 85% / 85% (bar 70%): seed 11 fails; default draw 100% / 95%
