@@ -2511,27 +2511,123 @@ module xpic_tb;
     finish_run();
   end
 
+  // TEST SELECTION
+  // Each test runs in an initial block of its own, so that the simulator
+  // compiles the tests as separate functions instead of one very large one.
+
+  bit test_ready = 1'b0;
+  bit test_done = 1'b0;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, core_clk %0.3f ns, TAPS %0d", test_name, core_period, TAPS);
+    if (!(test_name inside {"workload", "adapt", "resets", "handshake", "enable", "lanes",
+                            "pages", "realign", "collide", "elastic_reset_sweep",
+                            "cfg_reset_sweep", "all_resets"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
     if (test_name != "all_resets")
       power_on();
-    case (test_name)
-      "workload": test_workload();
-      "adapt":    test_adapt();
-      "resets":   test_resets();
-      "handshake": test_handshake();
-      "enable":   test_enable();
-      "lanes":    test_lanes();
-      "pages":    test_pages();
-      "realign":  test_realign();
-      "collide":  test_collide();
-      "elastic_reset_sweep": test_elastic_reset_sweep();
-      "cfg_reset_sweep": test_cfg_reset_sweep();
-      "all_resets": test_all_resets();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_ready = 1'b1;
+    wait (test_done);
     finish_run();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "adapt") begin
+      test_adapt();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "handshake") begin
+      test_handshake();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "enable") begin
+      test_enable();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "lanes") begin
+      test_lanes();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "pages") begin
+      test_pages();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "realign") begin
+      test_realign();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "collide") begin
+      test_collide();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "elastic_reset_sweep") begin
+      test_elastic_reset_sweep();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "cfg_reset_sweep") begin
+      test_cfg_reset_sweep();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "all_resets") begin
+      test_all_resets();
+      test_done = 1'b1;
+    end
   end
 
 endmodule

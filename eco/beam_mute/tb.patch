@@ -628,7 +628,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    // WATCHDOG
  
    initial begin
-@@ -2513,7 +2765,9 @@
+@@ -2520,7 +2772,9 @@
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -636,13 +636,13 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    mute_run = $test$plusargs("mute");
 +    run_name = mute_run ? {test_name, ",mute"} : test_name;
 +    $display("test %s, core_clk %0.3f ns, TAPS %0d", run_name, core_period, TAPS);
-     if (test_name != "all_resets")
-       power_on();
-     case (test_name)
+     if (!(test_name inside {"workload", "adapt", "resets", "handshake", "enable", "lanes",
+                             "pages", "realign", "collide", "elastic_reset_sweep",
+                             "cfg_reset_sweep", "all_resets"})) begin
 @@ -2531,6 +2785,8 @@
-       "all_resets": test_all_resets();
-       default:    fail($sformatf("unknown test %s", test_name));
-     endcase
+       power_on();
+     test_ready = 1'b1;
+     wait (test_done);
 +    if (mute_run)
 +      test_mute();
      finish_run();
