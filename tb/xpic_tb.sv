@@ -1395,6 +1395,9 @@ module xpic_tb;
     foreach (dwells[i])
       if (re(tap(tap_store[3][dwells[i]], 0, 0)) <= -1024 || re(tap(tap_store[3][dwells[i]], 3, 0)) <= -1024)
         fail($sformatf("beam 3 dwell %0d: inverted main taps did not move up towards the target", dwells[i]));
+
+    // steps of the largest shifts, one window at a time
+    largest_steps();
   endtask
 
   // LANE RESET TIMING
@@ -2063,6 +2066,134 @@ module xpic_tb;
              updates[0] - count, orders_decided);
     if (updates[0] - count < 5 || orders_decided < 5)
       fail("too few line updates met a prefetch");
+
+    // second prefetch right behind the first samples
+    enable_phases(16);
+
+    // every line at its own address
+    check_line_addresses();
+  endtask
+
+  // LMS STEPS AND TAP STORE ADDRESSING
+
+  task automatic wait_lanes_empty();
+    longint limit;
+    limit = cycle + 30000;
+    while (cycle < limit && (lane_queue[0].size() != 0 || lane_queue[1].size() != 0 ||
+                             lane_queue[2].size() != 0 || lane_queue[3].size() != 0))
+      @(posedge core_clk);
+    if (cycle >= limit)
+      fail("feedback lanes did not drain");
+  endtask
+
+  task automatic expect_counters_exact(string what);
+    logic [31:0] value;
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_addr(b, 3), value);
+      if (value[15:0] !== 16'(updates[b]))
+        fail($sformatf("%s: beam %0d UPDATES %0d, model %0d", what, b, value[15:0], updates[b]));
+      reg_read(beam_addr(b, 4), value);
+      if (value[15:0] !== 16'(skipped[b]))
+        fail($sformatf("%s: beam %0d SKIPPED %0d, model %0d", what, b, value[15:0], skipped[b]));
+    end
+  endtask
+
+  // Transmit pauses after the first sample of each frame until the window pushed at that
+  // frame start has been used, so that every step is read back before the next one.
+  task automatic single_window_steps(int windows, string what);
+    int serial;
+    string label;
+    for (int i = 0; i < windows; i++) begin
+      serial = last_pushed;
+      tx_valid_percent = 100;
+      wait_frames(1);
+      tx_valid_percent = 0;
+      if (last_pushed == serial)
+        continue;
+      serial = last_pushed;
+      wait_lanes_empty();
+      wait_core(LMS_WINDOW_CYCLES);
+      label = $sformatf("%s, window %h", what, frame_of[serial]);
+      expect_counters_exact(label);
+      if (win_use.exists(serial) && win_use[serial])
+        for (int b = 0; b < BEAMS; b++)
+          check_tap_line(b, dwell_of[serial], label);
+    end
+  endtask
+
+  // Each of four one-frame dwells is stepped from every fourth window, after the prefetch
+  // that released its previous step. Dwells 22 and 23 differ in one address bit.
+  task automatic largest_steps();
+    int dwells[$] = '{22, 23, 20, 18};
+    int lengths[$] = '{1, 1, 1, 1};
+    logic [15:0] start;
+    line_t line;
+    int count;
+
+    disable_transmit();
+    start = 16'h3E00;
+    load_schedule(1, dwells, lengths);
+    foreach (dwells[i]) begin
+      for (int b = 0; b < BEAMS; b++) begin
+        line = random_tap_line(tap_range, 1'b0);
+        line[495:480] = start - 16'(rand_range(8, 30000));
+        load_tap_line(b, dwells[i], line);
+      end
+      load_weight_line(dwells[i], zero_weight_line());
+    end
+
+    // shift 11 on even beams, 10 on odd beams
+    for (int b = 0; b < BEAMS; b++)
+      reg_write(beam_addr(b, 0), {24'd0, 4'(11 - b % 2), 3'd0, 1'b1});
+    reg_write(16'h0002, {16'd0, start});
+    count = updates[0];
+    fb_delay = 2;
+    fb_on = 1'b1;
+    tx_valid_percent = 0;
+    enable(1, 1'b1);
+    single_window_steps(12, "largest steps");
+    fb_on = 1'b0;
+    $display("%0d windows stepped each beam with shifts 10 and 11", updates[0] - count);
+    if (updates[0] - count < 6)
+      fail($sformatf("only %0d windows stepped beam 0 with the largest steps", updates[0] - count));
+  endtask
+
+  // With a one-frame first entry, the prefetch of the second frame is requested while the
+  // first samples of the enable arrive. A cfg_clk cycle is about 3.1 core cycles, so the
+  // extra cfg_clk cycles before each enable move it through every phase of the slot.
+  task automatic enable_phases(int trials);
+    logic [31:0] value;
+    for (int b = 0; b < BEAMS; b++)
+      reg_write(beam_addr(b, 2), 32'h4);
+    tx_valid_percent = 100;
+    for (int t = 0; t < trials; t++) begin
+      disable_transmit();
+      wait_core(64);
+      wait_cfg(t % 4);
+      enable(1, 1'b1);
+      wait_core(64);
+      for (int b = 0; b < BEAMS; b++) begin
+        reg_read(beam_addr(b, 2), value);
+        if (value[2])
+          fail($sformatf("enable %0d: beam %0d reports a late prefetch", t, b));
+      end
+    end
+    stop_transmit();
+  endtask
+
+  // The low half of word 5 holds no tap, epoch or flag, so it can be written in lines in use
+  task automatic check_line_addresses();
+    logic [31:0] value;
+    for (int b = 0; b < BEAMS; b++)
+      for (int d = 0; d < 32; d++)
+        reg_write(beam_addr(b, 12'h800 + 16*d + 10), {8'(32*b + d), 24'($urandom)});
+    for (int b = 0; b < BEAMS; b++)
+      for (int d = 0; d < 32; d++) begin
+        reg_read(beam_addr(b, 12'h800 + 16*d + 10), value);
+        if (value !== tap_store[b][d][320 +: 32])
+          fail($sformatf("beam %0d dwell %0d: word 5 low half reads %h, written %h", b, d, value,
+                         tap_store[b][d][320 +: 32]));
+      end
   endtask
 
   // RESETS ACROSS ONE SAMPLE'S CROSSING
