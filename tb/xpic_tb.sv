@@ -1923,6 +1923,79 @@ module xpic_tb;
     end
     wait_frames(12);
     finish_feedback_checks("pages", all);
+    window_report_checks();
+  endtask
+
+  // PILOT WINDOW REPORTS
+
+  // The feedback pointer walks a one-frame entry in 8 cycles, so the first window after this
+  // hold-off is reported about 920 cycles after its header. Its 256th sample arrives about 800
+  // cycles after the header and its correlation ends about 260 cycles later.
+  localparam int LATE_ROUND_TRIP = 118;
+
+  task automatic wait_window_done(int serial, string what);
+    longint limit;
+    limit = cycle + 40000;
+    while (!win_done.exists(serial) && cycle < limit)
+      @(posedge core_clk);
+    if (!win_done.exists(serial))
+      fail($sformatf("%s: window %h did not complete", what, frame_of[serial]));
+    wait_core(LMS_WINDOW_CYCLES + 400);
+  endtask
+
+  task automatic window_report_checks();
+    int held_dwell;
+    int other_dwell;
+    int dwells[$];
+    int lengths[$];
+    int used[$];
+    int first;
+    int late;
+    int updates_before [BEAMS];
+
+    // dwell of the held report
+    if (!win_use.exists(last_pushed) || !win_use[last_pushed])
+      fail("bench set-up: the last window of the session was not reported for use");
+    held_dwell = dwell_of[last_pushed];
+    other_dwell = (held_dwell == 6) ? 9 : 6;
+    used = '{held_dwell, other_dwell};
+    disable_transmit();
+
+    // two dwells in turn
+    // The late window's line is then not prefetched next to its step, so no output order is undecided.
+    for (int i = 0; i < LATE_ROUND_TRIP + 4; i++) begin
+      dwells.push_back(used[i % 2]);
+      lengths.push_back(1);
+    end
+    load_schedule(1, dwells, lengths);
+    reg_write(16'h0002, 32'h2400);
+    reg_write(16'h0003, LATE_ROUND_TRIP);
+    tx_valid_percent = 100;
+    enable(1, 1'b1);
+    first = session_first_serial;
+
+    // windows in the hold-off
+    wait_frames(3);
+    push_feedback(first);
+    push_feedback(first + 1);
+    wait_window_done(first + 1, "hold-off after enable");
+    for (int b = 0; b < BEAMS; b++)
+      if (!window_usable(1'b1, lms_enable_beam[b], tap_store[b][held_dwell], frame_of[first], tfn))
+        fail($sformatf("bench set-up: beam %0d dwell %0d could not take a step in the hold-off", b, held_dwell));
+    check_counters("windows in the hold-off after enable");
+
+    // report during the correlation
+    late = first + LATE_ROUND_TRIP - 3;
+    wait_frames(first + LATE_ROUND_TRIP - serial_now);
+    updates_before = updates;
+    lane_idle_percent = 0;
+    push_feedback(late);
+    wait_window_done(late, "late report");
+    lane_idle_percent = 12;
+    for (int b = 0; b < BEAMS; b++)
+      if (updates[b] != updates_before[b] + 1)
+        fail($sformatf("bench set-up: beam %0d did not use the window of the late report", b));
+    finish_feedback_checks("report during the correlation", used);
   endtask
 
   // REALIGNMENT AFTER LANE AND CORE RESETS
