@@ -1613,6 +1613,9 @@ module xpic_tb;
     enable(0, 1'b0);
     wait_frames(5);
     finish_feedback_checks("resets", dwells);
+
+    // lane release in test mode, restart behind a waiting header
+    lane_receiver_trials();
   endtask
 
   // REGISTER HANDSHAKE ACROSS RESETS
@@ -1841,6 +1844,170 @@ module xpic_tb;
     tx_zero_mode = 1'b1;
     wait_frames(10);
     finish_feedback_checks("lanes", dwells);
+  endtask
+
+  // LANE RECEIVER AND DESKEW TRIALS
+
+  localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
+
+  // Items sent as extras are left out of the skew, like decoy headers
+  task automatic push_lane_frame(int g, logic [15:0] frame, bit extra);
+    lane_queue[g].push_back(untracked_item(1'b1, frame, extra ? DECOY_INDEX : -1));
+    for (int n = 0; n < FRAME_SAMPLES; n++)
+      lane_queue[g].push_back(untracked_item(1'b0, frame, extra ? DECOY_INDEX : n));
+  endtask
+
+  // Drained lanes stand at the same place in their frames, so the skew count starts level
+  task automatic level_skew();
+    for (int h = 0; h < 4; h++)
+      if (lane_queue[h].size() != 0)
+        fail("bench set-up: lanes not drained before a trial");
+    for (int h = 1; h < 4; h++)
+      lane_extra[h] = lane_sent[h] - lane_sent[0] + lane_extra[0];
+  endtask
+
+  task automatic expect_windows(int count, string what);
+    logic [15:0] value;
+    for (int b = 0; b < BEAMS; b++) begin
+      read_skipped(b, value);
+      if (value - trial_skipped[b] != 16'(count))
+        fail($sformatf("%s: beam %0d completed %0d windows, expected %0d", what, b, value - trial_skipped[b],
+                       count));
+    end
+  endtask
+
+  task automatic expect_restarts(logic [3:0] lanes, string what);
+    logic [31:0] value;
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_addr(b, 2), value);
+      if (value[0] !== lanes[b])
+        fail($sformatf("%s: beam %0d lane restart %0d, expected %0d", what, b, value[0], lanes[b]));
+    end
+  endtask
+
+  task automatic wait_lanes_sent(longint base [4], longint count);
+    for (int h = 0; h < 4; h++)
+      wait_lane_sent(h, base[h] + count);
+  endtask
+
+  // With test_mode at 1 the lane reset synchronizer is bypassed, so the release
+  // reaches the lane two fb_clk edges sooner than the four of normal operation.
+  task automatic test_mode_release_trial(int g, logic [15:0] frame);
+    longint base [4];
+    string what;
+    what = $sformatf("lane %0d test mode release", g);
+    trial_mark();
+    level_skew();
+    test_mode = 1'b1;
+    lane_start_edge[g] = NEVER;
+    pulse_lane_reset(g, LANE_RESET_CYCLES);
+    lane_start_edge[g] = lane_edges[g] + 3;
+    for (int h = 0; h < 4; h++)
+      base[h] = lane_sent[h];
+    push_untracked_frame(frame);
+    push_untracked_frame(frame + 16'd1);
+    wait_lanes_sent(base, 2 * (FRAME_SAMPLES + 1));
+    test_mode = 1'b0;
+    wait_core(LMS_WINDOW_CYCLES);
+    expect_windows(2, what);
+    expect_aligned(what);
+    expect_restarts(4'(1 << g), what);
+  endtask
+
+  // Lane g restarts with header A waiting at its head, and the rest of A must then
+  // be dropped. Frame B is newer than A across the 16-bit wrap, so A is dropped as
+  // the oldest head and the lanes align at B.
+  task automatic waiting_header_trial(int g, logic [15:0] frame);
+    longint base [4];
+    logic [15:0] newer;
+    string what;
+    what = $sformatf("lane %0d restart behind header %h", g, frame);
+    newer = frame + 16'd32;
+    trial_mark();
+    level_skew();
+    for (int h = 0; h < 4; h++) begin
+      base[h] = lane_sent[h];
+      lane_limit[h] = base[h];
+    end
+
+    // header A and five samples, then a lane reset
+    push_lane_frame(g, frame, 1'b1);
+    lane_limit[g] = base[g] + 6;
+    wait_lane_sent(g, lane_limit[g]);
+    wait_core(40);
+    lane_start_edge[g] = NEVER;
+    pulse_lane_reset(g, LANE_RESET_CYCLES);
+    lane_start_edge[g] = lane_edges[g] + 5;
+
+    // rest of A, all dropped by the lane
+    lane_limit[g] = base[g] + FRAME_SAMPLES + 1;
+    wait_lane_sent(g, lane_limit[g]);
+    wait_core(60);
+    expect_aligned({what, ", rest of the frame sent"});
+
+    // newer frame on every lane
+    for (int h = 0; h < 4; h++)
+      lane_limit[h] = NEVER;
+    push_untracked_frame(newer);
+    for (int h = 0; h < 4; h++)
+      wait_lane_sent(h, base[h] + ((h == g) ? 2 : 1) * (FRAME_SAMPLES + 1));
+    wait_core(LMS_WINDOW_CYCLES);
+    expect_windows(1, what);
+    expect_aligned(what);
+    expect_restarts(4'(1 << g), what);
+  endtask
+
+  // The other lanes stop short of the end of frame Y while lane h sends the last
+  // tail samples of Y, the next header and more, lead items in all. The deskew
+  // buffer holds 16 and the elastic buffer 8, so with a lead of 24 or less none
+  // may be lost when the others catch up.
+  task automatic deskew_full_trial(int h, logic [15:0] frame, int tail, int lead);
+    longint base [4];
+    string what;
+    what = $sformatf("lane %0d ahead by %0d samples", h, lead);
+    trial_mark();
+    level_skew();
+    for (int g = 0; g < 4; g++)
+      base[g] = lane_sent[g];
+    push_untracked_frame(frame);
+    push_untracked_frame(frame + 16'd1);
+    for (int g = 0; g < 4; g++)
+      lane_limit[g] = base[g] + FRAME_SAMPLES + 1 - tail;
+    wait_lanes_sent(base, FRAME_SAMPLES + 1 - tail);
+    wait_core(40);
+
+    lane_skew_limit = 1000;
+    lane_limit[h] += lead;
+    wait_lane_sent(h, lane_limit[h]);
+    wait_core(40);
+
+    for (int g = 0; g < 4; g++)
+      lane_limit[g] = NEVER;
+    lane_skew_limit = 4;
+    wait_lanes_sent(base, 2 * (FRAME_SAMPLES + 1));
+    wait_core(LMS_WINDOW_CYCLES);
+    expect_windows(2, what);
+    expect_aligned(what);
+    expect_restarts(4'd0, what);
+  endtask
+
+  // Transmit is stopped and the lanes drained. With the LMS off every completed window counts in SKIPPED.
+  task automatic lane_receiver_trials();
+    beam_setup(1'b0, 0, 0);
+    lane_idle_percent = 0;
+    for (int g = 0; g < 4; g++)
+      test_mode_release_trial(g, 16'hFFF8 + 16'(2 * g));
+    for (int g = 0; g < 4; g++)
+      waiting_header_trial(g, 16'hFFF0 + 16'(g));
+    lane_idle_percent = 12;
+  endtask
+
+  task automatic deskew_trials();
+    beam_setup(1'b0, 0, 0);
+    for (int h = 0; h < 4; h++) begin
+      deskew_full_trial(h, 16'hFFE0 + 16'(4 * h), 1, 22);
+      deskew_full_trial(h, 16'hFFE2 + 16'(4 * h), 16, 24);
+    end
   endtask
 
   // PAGES AND CORE RESET WITH FEEDBACK IN FLIGHT
@@ -2490,6 +2657,9 @@ module xpic_tb;
     for (int b = 0; b < BEAMS; b++)
       if (updates[b] == 0)
         fail($sformatf("beam %0d: no tap update after the reset sweeps", b));
+
+    // one lane far ahead with its deskew buffer full
+    deskew_trials();
   endtask
 
   // CONFIGURATION RESET ACROSS THE HANDSHAKE
