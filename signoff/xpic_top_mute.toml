@@ -145,3 +145,67 @@ extra_rules = true
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Broken copies of the patched RTL that the mute sequences must catch. The
+# patches name files of the patched copy, so they are applied inside it.
+
+[[fault]]
+name = "capture_stage8"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_stage8.patch"
+fails = "bench"
+
+[[fault]]
+name = "capture_stage10"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_stage10.patch"
+fails = "bench"
+
+[[fault]]
+name = "capture_previous_transfer"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_previous_transfer.patch"
+fails = "bench"
+
+[[fault]]
+name = "capture_next_transfer"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_next_transfer.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_weight_mask"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_weight_mask.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_neighbour_mask"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_neighbour_mask.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_core_reset_mute"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_core_reset_mute.patch"
+fails = "bench"
+
+[[fault]]
+name = "cfg_reset_clears_mute"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/cfg_reset_clears_mute.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_readback_mute"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_readback_mute.patch"
+fails = "bench"
+
+[[fault]]
+name = "first_transfer_unmuted"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/first_transfer_unmuted.patch"
+fails = "bench"
+
+[[fault]]
+name = "replay_dropped"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/replay_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "lms_stopped_by_mute"
+build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/lms_stopped_by_mute.patch"
+fails = "bench"
