@@ -1794,6 +1794,72 @@ module xpic_tb;
     wait_frames(4);
     stop_transmit();
     reg_expect(16'h0006, 32'hFFFF, {16'd0, tfn}, "TX_FRAME after the new origin");
+
+    // unlisted addresses next to the registers
+    check_unlisted("enable");
+  endtask
+
+  // UNLISTED ADDRESSES AND LONG PAGES
+
+  // Bit 7 of the offset set on a listed register: reads 0, writes ignored
+  task automatic check_unlisted(string what);
+    logic [31:0] value;
+    logic [31:0] sticky;
+    logic [2:0] flags [BEAMS];
+
+    // top registers
+    for (int a = 0; a < 8; a++)
+      reg_expect(16'h0080 + 16'(a), 32'hFFFFFFFF, 32'd0, $sformatf("%s: read of %h", what, 16'h0080 + a));
+    reg_read(16'h0005, sticky);
+    reg_write(16'h0081, ~32'(ctrl_reg));
+    reg_write(16'h0082, {16'd0, ~start_frame_reg});
+    reg_write(16'h0083, {16'd0, ~round_trip_reg});
+    reg_write(16'h0085, 32'h00007F00);
+    reg_expect(16'h0001, 32'hFF, 32'(ctrl_reg), {what, ": CTRL after a write to 0081"});
+    reg_expect(16'h0002, 32'hFFFF, {16'd0, start_frame_reg}, {what, ": START_FRAME after a write to 0082"});
+    reg_expect(16'h0003, 32'hFFFF, {16'd0, round_trip_reg}, {what, ": ROUND_TRIP after a write to 0083"});
+    reg_expect(16'h0005, sticky & 32'h7F00, sticky, {what, ": STATUS after a write to 0085"});
+
+    // partition registers, with a sticky flag set in every BEAM_STATUS
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_addr(b, 2), value);
+      flags[b] = value[2:0];
+      if (flags[b] == 3'd0)
+        fail($sformatf("%s: bench set-up: beam %0d BEAM_STATUS has no flag set", what, b));
+      for (int a = 0; a < 5; a++)
+        reg_expect(beam_addr(b, 12'h080 + a), 32'hFFFFFFFF, 32'd0,
+                   $sformatf("%s: beam %0d read of %h", what, b, 12'h080 + a));
+      reg_write(beam_addr(b, 12'h080), ~{24'd0, 4'(step_shift[b]), 3'd0, lms_enable_beam[b]});
+      reg_write(beam_addr(b, 12'h081), ~32'(target[b]));
+      reg_write(beam_addr(b, 12'h082), 32'h7);
+      reg_expect(beam_addr(b, 0), 32'hF1, {24'd0, 4'(step_shift[b]), 3'd0, lms_enable_beam[b]},
+                 $sformatf("%s: beam %0d BEAM_CTRL after a write to 080", what, b));
+      reg_expect(beam_addr(b, 1), 32'hFFFFF, 32'(target[b]),
+                 $sformatf("%s: beam %0d TARGET after a write to 081", what, b));
+      reg_expect(beam_addr(b, 2), 32'(flags[b]), 32'(flags[b]),
+                 $sformatf("%s: beam %0d BEAM_STATUS after a write to 082", what, b));
+    end
+  endtask
+
+  // Nineteen one-frame entries, so that the feedback pointer steps from entry 16 to 17
+  task automatic long_page_session(logic [15:0] start);
+    int dwells[$];
+    int lengths[$];
+    int used[$] = '{12, 29};
+
+    disable_transmit();
+    for (int e = 0; e < 19; e++) begin
+      dwells.push_back(e == 17 || e == 18 ? 29 : 12);
+      lengths.push_back(1);
+    end
+    load_schedule(1, dwells, lengths);
+    reg_write(16'h0002, {16'd0, start});
+
+    tx_valid_percent = 100;
+    fb_on = 1'b1;
+    enable(1, 1'b1);
+    wait_frames(21);
+    finish_feedback_checks("long page", used);
   endtask
 
   // LANES AT FULL RATE, OUTAGE AND RESTART
@@ -2201,6 +2267,120 @@ module xpic_tb;
     enable(0, 1'b1);
     wait_frames(12);
     finish_feedback_checks("realign", dwells);
+    header_report_checks();
+  endtask
+
+  // PILOT WINDOW REPORTS
+
+  // Only the header and the first samples, so that the top reports the frame and the window stays open
+  task automatic push_report_header(int serial, int count);
+    lane_item_t item;
+    for (int g = 0; g < 4; g++) begin
+      item.header = 1'b1;
+      item.serial = serial;
+      item.index = -1;
+      item.data = {16'($urandom), frame_of[serial]};
+      lane_queue[g].push_back(item);
+      for (int n = 0; n < count; n++) begin
+        item.header = 1'b0;
+        item.index = n;
+        item.data = fb_window[g][serial][32*n +: 32];
+        lane_queue[g].push_back(item);
+      end
+    end
+  endtask
+
+  // Pending flag cleared by the host, so that the next window of the dwell can be used
+  task automatic release_line(int dwell, logic [15:0] epoch_value);
+    logic [31:0] word;
+    for (int b = 0; b < BEAMS; b++) begin
+      word = tap_store[b][dwell][480 +: 32];
+      word[15:0] = epoch_value;
+      word[16] = 1'b0;
+      reg_write(beam_addr(b, 12'h800 + 16*dwell + 15), word);
+    end
+  endtask
+
+  task automatic header_report_checks();
+    int older;
+    int newer;
+    int touched[$];
+
+    // new origin with bit 10 set in every frame number, no feedback
+    disable_transmit();
+    reg_write(16'h0002, 32'h7540);
+    fb_on = 1'b0;
+    tx_valid_percent = 100;
+    enable(0, 1'b1);
+    wait_frames(5);
+    stop_transmit();
+
+    // the last two frames sent were never fed back
+    newer = serial_now - 1;
+    older = serial_now - 2;
+    touched = '{dwell_of[older]};
+    if (dwell_of[newer] != dwell_of[older])
+      touched.push_back(dwell_of[newer]);
+    release_line(dwell_of[older], frame_of[older]);
+    release_line(dwell_of[newer], frame_of[older]);
+
+    // report of a frame behind the feedback pointer
+    push_report_header(newer, 12);
+    push_feedback(older);
+    wait_lanes_empty();
+    wait_core(LMS_WINDOW_CYCLES + 400);
+    expect_counters_exact($sformatf("frame %h after frame %h", frame_of[older], frame_of[newer]));
+
+    // report kept through a disable
+    push_report_header(newer, 12);
+    wait_lanes_empty();
+    wait_core(200);
+    disable_transmit();
+    if (!win_use[newer])
+      fail("bench set-up: the kept report does not allow the window");
+    for (int trial = 0; trial < 3; trial++) begin
+      release_line(dwell_of[newer], frame_of[older]);
+      done_count.delete(newer);
+
+      // each trial starts one lane clock later, so that the headers meet different core cycles
+      repeat (trial) @(posedge fb_clk_l[0]);
+      push_feedback(newer);
+      wait_lanes_empty();
+      wait_core(LMS_WINDOW_CYCLES + 400);
+      expect_counters_exact($sformatf("window %0d of frame %h on the kept report", trial, frame_of[newer]));
+    end
+    foreach (touched[i])
+      for (int b = 0; b < BEAMS; b++)
+        check_tap_line(b, touched[i], "after the report windows");
+
+    // kept report in the hold-off of a new session
+    kept_report_in_holdoff(older, newer, touched);
+  endtask
+
+  // A new origin two frames ahead, so that the frame of the kept report returns in the hold-off
+  // of the new session. The hold-off rule allows no window there, whatever the partition kept.
+  task automatic kept_report_in_holdoff(int older, int newer, int touched[$]);
+    logic [31:0] status;
+    release_line(dwell_of[newer], frame_of[older]);
+    reg_write(16'h0002, {16'd0, frame_of[newer] + 16'd2});
+    enable(0, 1'b1);
+    wait_core(100);
+    reg_read(16'h0005, status);
+    if (status[4:3] !== 2'b11)
+      fail($sformatf("bench set-up: STATUS %h, not running in the hold-off", status));
+    done_count.delete(newer);
+    win_use[newer] = 1'b0;
+    push_feedback(newer);
+    wait_lanes_empty();
+    wait_core(LMS_WINDOW_CYCLES + 400);
+    reg_read(16'h0005, status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("bench set-up: STATUS %h, hold-off over before the window was judged", status));
+    expect_counters_exact($sformatf("frame %h of the kept report in the hold-off", frame_of[newer]));
+    foreach (touched[i])
+      for (int b = 0; b < BEAMS; b++)
+        check_tap_line(b, touched[i], "after the window in the hold-off");
+    stop_transmit();
   endtask
 
   // HOST WRITE AND DWELL SWITCH AGAINST THE LINE UPDATE
@@ -2875,6 +3055,9 @@ module xpic_tb;
     enable(0, 1'b1);
     wait_frames(8);
     finish_feedback_checks("all_resets", dwells);
+
+    // feedback pointer past entry 16
+    long_page_session(16'h0200);
   endtask
 
   // WATCHDOG
