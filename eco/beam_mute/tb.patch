@@ -44,32 +44,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Every register, SRAM word and unset bench variable starts at zero by default.
  ``tb/run.sh ones`` starts them all at one, and ``tb/run.sh random SEED`` at
  random values, which also reseeds the bench's stimulus. Every run must pass
-@@ -69,13 +90,6 @@
-        Beam 3 starts with h11[0] and h22[0] at -1024, so its lag-0 co-polar
-        correlations are negative and those taps step up. ``BEAM_CTRL`` and
-        ``TARGET`` read back after they are written.
--       Then one-frame entries of four dwells (22, 23, 20, 18) with random taps
--       and old epochs, at the largest step shifts (11 on beams 0 and 2, 10 on
--       beams 1 and 3). Transmit pauses after the first sample of each frame
--       until the window sent two frames earlier has been used, and then
--       ``UPDATES``, ``SKIPPED`` and the stepped tap line of every beam must
--       equal the model's, so every step is checked before the next one (8
--       steps on each beam).
-      - pass
-    * - ``+test=resets``
-      - ``cfg_rst_n``, each ``fb_rst_n<b>`` and ``core_rst_n`` alone in
-@@ -94,29 +108,65 @@
-        the following header, with the gap flag. That lane alone reports a
-        restart, the cut window is dropped, and ``FB_FRAME`` shows the header's
-        frame while the lane is still idle after it.
--       Then, with the LMS off, each lane in turn is reset with ``test_mode`` at
--       1, and a header launched after the third ``fb_clk`` rising edge after
--       the release must be received, so both following frames complete. Each
--       lane in turn is also reset while header A waits at its deskew head and
--       the other lanes are idle. The rest of A is then sent and must be
--       dropped, so no lane is reported unaligned. Frame B, newer than A across
--       the 16-bit wrap, follows on every lane. A is dropped as the oldest head,
--       and only B completes.
+@@ -103,14 +124,14 @@
+        the 16-bit wrap, follows on every lane. A is dropped as the oldest head,
+        and only B completes.
       - pass
 -   * - ``+test=handshake``
 +   * - ``+test=handshake +mute``
@@ -85,10 +62,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - Words offered long before ``CTRL.enable``: none accepted; the first
         accepted word is sample 0 of ``START_FRAME`` (0xFFFE), dwell switches on
         one-frame entries of page 1, a page switch in the middle of an entry
-        into an entry of 1,025 frames on page 0, disable and a new origin that
--       starts in that entry again (bit 10 of the length field).
-+       starts in that entry again (bit 10 of the length field). Then the mute
-+       sequences.
+@@ -118,8 +139,51 @@
+        starts in that entry again (bit 10 of the length field). Then every
+        address one bit 7 away from a top register or a partition register
+        reads 0, and writes to them leave the registers and sticky flags as
+-       they were.
++       they were. Then the mute sequences.
       - pass
 +   * - mute sequences (``+mute``)
 +     - Transmit at full rate from a new origin on page 1, with random words,
@@ -136,53 +115,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=lanes``
       - Lanes at the full 257/256 rate with jitter for 24 frames, the last ten
         with ``test_mode`` at 1 and every reset high (no restart, drop,
-@@ -130,16 +180,7 @@
-        boundary, second ``PAGE_SWITCH`` write refused while busy, busy held until
-        the feedback pointer has moved, rewrite of the idle page and a switch
-        back, then a core reset with feedback in flight: no update in the
--       hold-off, stale frames never used. Then transmit is disabled and a new
--       session starts on 122 one-frame entries with ``ROUND_TRIP`` = 118,
--       without a core reset, so the partitions still hold the previous
--       session's last report with ``dw_fb_use`` high. Two windows that complete
--       in the hold-off are skipped, which ``UPDATES`` and ``SKIPPED`` show after
--       the second. The first window after the hold-off lands 115 entries ahead
--       of the feedback pointer, so its report arrives after the window's 256th
--       sample and before its correlation ends, and the window must be used.
--       Its frame has bit 13 set. Counters and tap lines are read after that
--       window.
-+       hold-off, stale frames never used.
-      - pass
-    * - ``+test=realign``
-      - Each lane reset alone and a core reset alone in mid-traffic with the LMS
-@@ -152,12 +193,6 @@
-        line update (the result must be one ordered outcome), then one-frame
-        entries with the feedback phase swept so that prefetches meet the line
-        update (either order, with the line state that follows from it).
--       Then sixteen enables with a one-frame first entry, spread over the four
--       phases of the slot by the host's ``cfg_clk`` timing, so that the second
--       frame's prefetch is requested while the first samples arrive: no
--       partition may report a late prefetch in ``BEAM_STATUS``. Last, every
--       beam's 32 tap lines get a distinct value in the unused low half of word
--       5, which is read back, so no two lines may share an SRAM word.
-      - pass
-    * - ``+test=elastic_reset_sweep``
-      - Each lane reset, then the core reset, at its minimum length, with its
-@@ -175,12 +210,7 @@
-        lane sends, across the reset, a header that names a newer frame than the
-        one after it. That header must not be kept, the next frame's window
-        completes on every beam, and ``CTRL`` reads 0 first. Then 8 frames with
--       the LMS on follow the model. Then each lane in turn runs ahead of the
--       others by 22 samples (the last sample of a frame, the next header and
--       20 samples) and by 24 (the last 16 samples, the header and 7). This
--       fills its deskew buffer and part or all of its elastic buffer. Both
--       frames complete, with no restart, ``lane_unaligned`` or
--       ``frame_mismatch``.
-+       the LMS on follow the model.
-      - pass. On every lane the sample was dropped with the reset 10.9 ns or
-        less after its write and received with it 16.1 ns or more after (10 of
-        14 starts).
-@@ -207,6 +237,22 @@
-        follow the model.
+@@ -220,6 +284,22 @@
+        17, and tap lines and counters follow the model.
       - pass from seeds 1 to 4
  
 +The bench keeps ``CTRL.mute`` for each transfer from the ports alone, by the
@@ -204,7 +138,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Lane reset timing is checked against the rule of the Mimas-XPIC
  specification (section Lane receiver). After ``fb_rst_n`` rises, the
  lane drops every sample launched before the fourth ``fb_clk`` rising edge and
-@@ -220,8 +266,8 @@
+@@ -233,8 +313,8 @@
  time step with one.
  
  The model self-test (``tb/xpic_model_test.sv``) checks rounding, saturation,
@@ -215,7 +149,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Assumptions
  -----------
-@@ -230,7 +276,12 @@
+@@ -243,7 +323,12 @@
    schedule can be loaded before the first enable.
  - The first dwell's load at enable behaves as a prefetch for frame
    ``START_FRAME``: a pending line is released with that frame as its epoch.
@@ -227,51 +161,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +- Cycle ``w`` of a ``CTRL`` write ends with the sixth ``core_clk`` edge, never
 +  the seventh. The seventh is possible only in silicon.
  - A completed window during the hold-off, or while transmit is disabled,
-   counts in ``SKIPPED``. A window cut short by a reset or lane restart is not
-   counted.
-@@ -263,80 +314,17 @@
-   pilot window keeps the last report for the next header anyway, so the
-   repeated report changes nothing. Before the first report after a reset the
-   held report has ``dw_fb_use`` low, so it marks no window usable.
--- The LMS taking the window's frame number or dwell outside its idle state.
--  The correlator can start only after the LMS has released the previous
--  window, so ``corr_done`` never arrives while the LMS is busy.
--- The LMS taking the window's frame number in every idle cycle except the one
--  of ``corr_done``. The correlator's frame is set when the window is handed
--  over and is held until the LMS releases it, and the correlation takes many
--  cycles, so in the cycle before ``corr_done`` it already holds the same frame.
--- A read of the tap store by a prefetch or by the host returned to the LMS as
--  its own. The arbiter grants the store to a new owner only when idle, and
--  every read of the previous owner has returned by then. Such a return can
--  therefore only load the LMS's line buffer and epoch while the LMS is idle or
--  still waiting for the grant, and the LMS's own eight reads overwrite all of
--  it before the step.
--- One bit of the LMS line buffer (h11[0] Q bit 9) inverted on every word
--  return, as synthesis folds the hold into the load. The bit is inverted when
--  word 0 loads it and toggles on each of the seven later words of the line.
--  The LMS always receives all eight words in order before it uses the buffer,
--  so the bit holds the stored value again at the step.
--- The tap store's SRAM enable held high. The specification does not say when
--  the tap store is enabled. It only says that ``core_mem_off`` clears every
--  SRAM enable before a core reset, and that gate stays in place. The extra
--  cycles read words that no client takes (the returns are tagged by the
--  command, not by the enable), or write words 5 and 6 of an LMS line with an
--  all-zero bit mask, which changes no bit.
--- The tap store's read tags left out of the core reset. After a reset, a stale
--  tag can load word 0 of tap bank 0 in the first two cycles. ``CTRL.enable``
--  is 0 after every core reset, though, and the load of the first dwell at
--  enable rewrites all eight words of bank 0 before ``tx_ready`` first rises,
--  so no sample uses the stray word.
--- The prefetch's switch frame register loaded in every cycle except the one
--  that takes the request. The top changes ``dw_pf_frame`` only together with
--  ``dw_pf_req``. The next request comes a frame later, or, at enable, only
--  after ``dw_pf_busy`` has fallen. From the cycle after the request the
--  register therefore holds the right frame, and the prefetch reads it only for
--  its write-back, at least ten cycles later.
-+- The LMS taking the window's frame number outside its idle state. The
-+  correlator can start only after the LMS has released the previous window, so
-+  ``corr_done`` never arrives while the LMS is busy.
- - A second lane restart while the lane is still discarding after a lane
+   counts in ``SKIPPED``, except that while transmit is disabled a window is
+   used on the report that the partition kept from before the disable. A window cut short by a reset or lane restart is not
+@@ -316,6 +401,10 @@
    reset. The deskew controller is already aligning and no window is open, so
    the extra pulse changes nothing at the top ports. The sweep checks only that
    the restart is reported on the reset lane and on no other.
@@ -282,41 +174,6 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - A report matched against the correlator's window after the LMS has released
    it. The next handover overwrites the report state before the next
    correlation ends, so no LMS decision sees what it changed.
--- The pilot generator's state without a reset. The correlator loads the state
--  with the window's seed when it starts and first steps it three cycles later,
--  and a core reset also clears the sample pipeline, so the state is always
--  loaded before it is used.
--- The correlator's pilot delay line shifting, or losing bit 1 of lag 1, in
--  cycles without a valid sample. The 256 samples of a correlation follow in
--  consecutive cycles, so such cycles fall only before sample 0 and after
--  sample 255. What they change reaches only lags that are still masked
--  (sample n below lag k), and it is replaced by the pilot of sample 0 before
--  those lags are used.
--- A correlator carry that is not cleared by a start but loaded from its adder.
--  No lag is enabled in the start cycle, so the adder adds zero and the carry
--  it loads is 0.
--- A window that completes while both windows are held, either not dropped or
--  handed over anyway. A window's 256 samples take at least about 720 core
--  cycles to cross the lanes at 20 ns a sample, even with full buffers, and the
--  correlator and LMS hold a window for at most about 300 cycles (284 seen over
--  all twelve runs). At the specified clock rates the previous window has
--  therefore always been released when the next one completes. The bound of
--  300 cycles is read from the RTL and was not proved for every order of
--  prefetches and host accesses.
--- A stuck bit of the deskew controller's ``align`` in its restart branch.
--  That branch is taken only in align state, where every bit of ``align`` is
--  already 1.
--- A lane that pushes the gap-flagged sample following an overflow when it is
--  not a header. The restart reaches the deskew controller together with the
--  level that counts the sample, so no pop releases it, and align state drops
--  it at the head. If a header of its own frame is ahead of it, that frame has
--  lost a sample and the rest is discarded, so no window can complete either
--  way.
--- A lost reset on the elastic buffer's ``entry_valid``, the deskew buffer's
--  ``head_header`` or the partition's ``dsk_head_frame`` register. Each is
--  written in every ``core_clk`` cycle, and during the core reset it is
--  written with 0 at the first edge, because the lane read side is held and
--  the deskew buffer is empty.
 diff -ruN a/tb/run.sh b/tb/run.sh
 --- a/tb/run.sh
 +++ b/tb/run.sh
@@ -727,27 +584,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      reg_write(16'h0002, {16'd0, start});
      reg_write(16'h0003, {16'd0, round_trip});
      if (lms)
-@@ -1395,9 +1587,6 @@
-     foreach (dwells[i])
-       if (re(tap(tap_store[3][dwells[i]], 0, 0)) <= -1024 || re(tap(tap_store[3][dwells[i]], 3, 0)) <= -1024)
-         fail($sformatf("beam 3 dwell %0d: inverted main taps did not move up towards the target", dwells[i]));
--
--    // steps of the largest shifts, one window at a time
--    largest_steps();
-   endtask
- 
-   // LANE RESET TIMING
-@@ -1613,9 +1802,6 @@
-     enable(0, 1'b0);
-     wait_frames(5);
-     finish_feedback_checks("resets", dwells);
--
--    // lane release in test mode, restart behind a waiting header
--    lane_receiver_trials();
-   endtask
- 
-   // REGISTER HANDSHAKE ACROSS RESETS
-@@ -1722,7 +1908,7 @@
+@@ -1722,7 +1914,7 @@
        if (value[15:0] !== old && value[15:0] !== written)
          fail($sformatf("cfg offset %0d: START_FRAME torn to %h", j, value[15:0]));
        reg_expect(16'h0003, 32'hFFFF, 32'd1234, "ROUND_TRIP after cfg_rst_n");
@@ -756,393 +593,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      end
  
      // both resets in each cfg cycle of a read
-@@ -1846,170 +2032,6 @@
-     finish_feedback_checks("lanes", dwells);
-   endtask
- 
--  // LANE RECEIVER AND DESKEW TRIALS
--
--  localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
--
--  // Items sent as extras are left out of the skew, like decoy headers
--  task automatic push_lane_frame(int g, logic [15:0] frame, bit extra);
--    lane_queue[g].push_back(untracked_item(1'b1, frame, extra ? DECOY_INDEX : -1));
--    for (int n = 0; n < FRAME_SAMPLES; n++)
--      lane_queue[g].push_back(untracked_item(1'b0, frame, extra ? DECOY_INDEX : n));
--  endtask
--
--  // Drained lanes stand at the same place in their frames, so the skew count starts level
--  task automatic level_skew();
--    for (int h = 0; h < 4; h++)
--      if (lane_queue[h].size() != 0)
--        fail("bench set-up: lanes not drained before a trial");
--    for (int h = 1; h < 4; h++)
--      lane_extra[h] = lane_sent[h] - lane_sent[0] + lane_extra[0];
--  endtask
--
--  task automatic expect_windows(int count, string what);
--    logic [15:0] value;
--    for (int b = 0; b < BEAMS; b++) begin
--      read_skipped(b, value);
--      if (value - trial_skipped[b] != 16'(count))
--        fail($sformatf("%s: beam %0d completed %0d windows, expected %0d", what, b, value - trial_skipped[b],
--                       count));
--    end
--  endtask
--
--  task automatic expect_restarts(logic [3:0] lanes, string what);
--    logic [31:0] value;
--    for (int b = 0; b < BEAMS; b++) begin
--      reg_read(beam_addr(b, 2), value);
--      if (value[0] !== lanes[b])
--        fail($sformatf("%s: beam %0d lane restart %0d, expected %0d", what, b, value[0], lanes[b]));
--    end
--  endtask
--
--  task automatic wait_lanes_sent(longint base [4], longint count);
--    for (int h = 0; h < 4; h++)
--      wait_lane_sent(h, base[h] + count);
--  endtask
--
--  // With test_mode at 1 the lane reset synchronizer is bypassed, so the release
--  // reaches the lane two fb_clk edges sooner than the four of normal operation.
--  task automatic test_mode_release_trial(int g, logic [15:0] frame);
--    longint base [4];
--    string what;
--    what = $sformatf("lane %0d test mode release", g);
--    trial_mark();
--    level_skew();
--    test_mode = 1'b1;
--    lane_start_edge[g] = NEVER;
--    pulse_lane_reset(g, LANE_RESET_CYCLES);
--    lane_start_edge[g] = lane_edges[g] + 3;
--    for (int h = 0; h < 4; h++)
--      base[h] = lane_sent[h];
--    push_untracked_frame(frame);
--    push_untracked_frame(frame + 16'd1);
--    wait_lanes_sent(base, 2 * (FRAME_SAMPLES + 1));
--    test_mode = 1'b0;
--    wait_core(LMS_WINDOW_CYCLES);
--    expect_windows(2, what);
--    expect_aligned(what);
--    expect_restarts(4'(1 << g), what);
--  endtask
--
--  // Lane g restarts with header A waiting at its head, and the rest of A must then
--  // be dropped. Frame B is newer than A across the 16-bit wrap, so A is dropped as
--  // the oldest head and the lanes align at B.
--  task automatic waiting_header_trial(int g, logic [15:0] frame);
--    longint base [4];
--    logic [15:0] newer;
--    string what;
--    what = $sformatf("lane %0d restart behind header %h", g, frame);
--    newer = frame + 16'd32;
--    trial_mark();
--    level_skew();
--    for (int h = 0; h < 4; h++) begin
--      base[h] = lane_sent[h];
--      lane_limit[h] = base[h];
--    end
--
--    // header A and five samples, then a lane reset
--    push_lane_frame(g, frame, 1'b1);
--    lane_limit[g] = base[g] + 6;
--    wait_lane_sent(g, lane_limit[g]);
--    wait_core(40);
--    lane_start_edge[g] = NEVER;
--    pulse_lane_reset(g, LANE_RESET_CYCLES);
--    lane_start_edge[g] = lane_edges[g] + 5;
--
--    // rest of A, all dropped by the lane
--    lane_limit[g] = base[g] + FRAME_SAMPLES + 1;
--    wait_lane_sent(g, lane_limit[g]);
--    wait_core(60);
--    expect_aligned({what, ", rest of the frame sent"});
--
--    // newer frame on every lane
--    for (int h = 0; h < 4; h++)
--      lane_limit[h] = NEVER;
--    push_untracked_frame(newer);
--    for (int h = 0; h < 4; h++)
--      wait_lane_sent(h, base[h] + ((h == g) ? 2 : 1) * (FRAME_SAMPLES + 1));
--    wait_core(LMS_WINDOW_CYCLES);
--    expect_windows(1, what);
--    expect_aligned(what);
--    expect_restarts(4'(1 << g), what);
--  endtask
--
--  // The other lanes stop short of the end of frame Y while lane h sends the last
--  // tail samples of Y, the next header and more, lead items in all. The deskew
--  // buffer holds 16 and the elastic buffer 8, so with a lead of 24 or less none
--  // may be lost when the others catch up.
--  task automatic deskew_full_trial(int h, logic [15:0] frame, int tail, int lead);
--    longint base [4];
--    string what;
--    what = $sformatf("lane %0d ahead by %0d samples", h, lead);
--    trial_mark();
--    level_skew();
--    for (int g = 0; g < 4; g++)
--      base[g] = lane_sent[g];
--    push_untracked_frame(frame);
--    push_untracked_frame(frame + 16'd1);
--    for (int g = 0; g < 4; g++)
--      lane_limit[g] = base[g] + FRAME_SAMPLES + 1 - tail;
--    wait_lanes_sent(base, FRAME_SAMPLES + 1 - tail);
--    wait_core(40);
--
--    lane_skew_limit = 1000;
--    lane_limit[h] += lead;
--    wait_lane_sent(h, lane_limit[h]);
--    wait_core(40);
--
--    for (int g = 0; g < 4; g++)
--      lane_limit[g] = NEVER;
--    lane_skew_limit = 4;
--    wait_lanes_sent(base, 2 * (FRAME_SAMPLES + 1));
--    wait_core(LMS_WINDOW_CYCLES);
--    expect_windows(2, what);
--    expect_aligned(what);
--    expect_restarts(4'd0, what);
--  endtask
--
--  // Transmit is stopped and the lanes drained. With the LMS off every completed window counts in SKIPPED.
--  task automatic lane_receiver_trials();
--    beam_setup(1'b0, 0, 0);
--    lane_idle_percent = 0;
--    for (int g = 0; g < 4; g++)
--      test_mode_release_trial(g, 16'hFFF8 + 16'(2 * g));
--    for (int g = 0; g < 4; g++)
--      waiting_header_trial(g, 16'hFFF0 + 16'(g));
--    lane_idle_percent = 12;
--  endtask
--
--  task automatic deskew_trials();
--    beam_setup(1'b0, 0, 0);
--    for (int h = 0; h < 4; h++) begin
--      deskew_full_trial(h, 16'hFFE0 + 16'(4 * h), 1, 22);
--      deskew_full_trial(h, 16'hFFE2 + 16'(4 * h), 16, 24);
--    end
--  endtask
--
-   // PAGES AND CORE RESET WITH FEEDBACK IN FLIGHT
- 
-   task automatic test_pages();
-@@ -2090,79 +2112,6 @@
-     end
-     wait_frames(12);
-     finish_feedback_checks("pages", all);
--    window_report_checks();
--  endtask
--
--  // PILOT WINDOW REPORTS
--
--  // The feedback pointer walks a one-frame entry in 8 cycles, so the first window after this
--  // hold-off is reported about 920 cycles after its header. Its 256th sample arrives about 800
--  // cycles after the header and its correlation ends about 260 cycles later.
--  localparam int LATE_ROUND_TRIP = 118;
--
--  task automatic wait_window_done(int serial, string what);
--    longint limit;
--    limit = cycle + 40000;
--    while (!win_done.exists(serial) && cycle < limit)
--      @(posedge core_clk);
--    if (!win_done.exists(serial))
--      fail($sformatf("%s: window %h did not complete", what, frame_of[serial]));
--    wait_core(LMS_WINDOW_CYCLES + 400);
--  endtask
--
--  task automatic window_report_checks();
--    int held_dwell;
--    int other_dwell;
--    int dwells[$];
--    int lengths[$];
--    int used[$];
--    int first;
--    int late;
--    int updates_before [BEAMS];
--
--    // dwell of the held report
--    if (!win_use.exists(last_pushed) || !win_use[last_pushed])
--      fail("bench set-up: the last window of the session was not reported for use");
--    held_dwell = dwell_of[last_pushed];
--    other_dwell = (held_dwell == 6) ? 9 : 6;
--    used = '{held_dwell, other_dwell};
--    disable_transmit();
--
--    // two dwells in turn
--    // The late window's line is then not prefetched next to its step, so no output order is undecided.
--    for (int i = 0; i < LATE_ROUND_TRIP + 4; i++) begin
--      dwells.push_back(used[i % 2]);
--      lengths.push_back(1);
--    end
--    load_schedule(1, dwells, lengths);
--    reg_write(16'h0002, 32'h2400);
--    reg_write(16'h0003, LATE_ROUND_TRIP);
--    tx_valid_percent = 100;
--    enable(1, 1'b1);
--    first = session_first_serial;
--
--    // windows in the hold-off
--    wait_frames(3);
--    push_feedback(first);
--    push_feedback(first + 1);
--    wait_window_done(first + 1, "hold-off after enable");
--    for (int b = 0; b < BEAMS; b++)
--      if (!window_usable(1'b1, lms_enable_beam[b], tap_store[b][held_dwell], frame_of[first], tfn))
--        fail($sformatf("bench set-up: beam %0d dwell %0d could not take a step in the hold-off", b, held_dwell));
--    check_counters("windows in the hold-off after enable");
--
--    // report during the correlation
--    late = first + LATE_ROUND_TRIP - 3;
--    wait_frames(first + LATE_ROUND_TRIP - serial_now);
--    updates_before = updates;
--    lane_idle_percent = 0;
--    push_feedback(late);
--    wait_window_done(late, "late report");
--    lane_idle_percent = 12;
--    for (int b = 0; b < BEAMS; b++)
--      if (updates[b] != updates_before[b] + 1)
--        fail($sformatf("bench set-up: beam %0d did not use the window of the late report", b));
--    finish_feedback_checks("report during the correlation", used);
-   endtask
- 
-   // REALIGNMENT AFTER LANE AND CORE RESETS
-@@ -2306,134 +2255,6 @@
-              updates[0] - count, orders_decided);
-     if (updates[0] - count < 5 || orders_decided < 5)
-       fail("too few line updates met a prefetch");
--
--    // second prefetch right behind the first samples
--    enable_phases(16);
--
--    // every line at its own address
--    check_line_addresses();
--  endtask
--
--  // LMS STEPS AND TAP STORE ADDRESSING
--
--  task automatic wait_lanes_empty();
--    longint limit;
--    limit = cycle + 30000;
--    while (cycle < limit && (lane_queue[0].size() != 0 || lane_queue[1].size() != 0 ||
--                             lane_queue[2].size() != 0 || lane_queue[3].size() != 0))
--      @(posedge core_clk);
--    if (cycle >= limit)
--      fail("feedback lanes did not drain");
--  endtask
--
--  task automatic expect_counters_exact(string what);
--    logic [31:0] value;
--    for (int b = 0; b < BEAMS; b++) begin
--      reg_read(beam_addr(b, 3), value);
--      if (value[15:0] !== 16'(updates[b]))
--        fail($sformatf("%s: beam %0d UPDATES %0d, model %0d", what, b, value[15:0], updates[b]));
--      reg_read(beam_addr(b, 4), value);
--      if (value[15:0] !== 16'(skipped[b]))
--        fail($sformatf("%s: beam %0d SKIPPED %0d, model %0d", what, b, value[15:0], skipped[b]));
--    end
--  endtask
--
--  // Transmit pauses after the first sample of each frame until the window pushed at that
--  // frame start has been used, so that every step is read back before the next one.
--  task automatic single_window_steps(int windows, string what);
--    int serial;
--    string label;
--    for (int i = 0; i < windows; i++) begin
--      serial = last_pushed;
--      tx_valid_percent = 100;
--      wait_frames(1);
--      tx_valid_percent = 0;
--      if (last_pushed == serial)
--        continue;
--      serial = last_pushed;
--      wait_lanes_empty();
--      wait_core(LMS_WINDOW_CYCLES);
--      label = $sformatf("%s, window %h", what, frame_of[serial]);
--      expect_counters_exact(label);
--      if (win_use.exists(serial) && win_use[serial])
--        for (int b = 0; b < BEAMS; b++)
--          check_tap_line(b, dwell_of[serial], label);
--    end
--  endtask
--
--  // Each of four one-frame dwells is stepped from every fourth window, after the prefetch
--  // that released its previous step. Dwells 22 and 23 differ in one address bit.
--  task automatic largest_steps();
--    int dwells[$] = '{22, 23, 20, 18};
--    int lengths[$] = '{1, 1, 1, 1};
--    logic [15:0] start;
--    line_t line;
--    int count;
--
--    disable_transmit();
--    start = 16'h3E00;
--    load_schedule(1, dwells, lengths);
--    foreach (dwells[i]) begin
--      for (int b = 0; b < BEAMS; b++) begin
--        line = random_tap_line(tap_range, 1'b0);
--        line[495:480] = start - 16'(rand_range(8, 30000));
--        load_tap_line(b, dwells[i], line);
--      end
--      load_weight_line(dwells[i], zero_weight_line());
--    end
--
--    // shift 11 on even beams, 10 on odd beams
--    for (int b = 0; b < BEAMS; b++)
--      reg_write(beam_addr(b, 0), {24'd0, 4'(11 - b % 2), 3'd0, 1'b1});
--    reg_write(16'h0002, {16'd0, start});
--    count = updates[0];
--    fb_delay = 2;
--    fb_on = 1'b1;
--    tx_valid_percent = 0;
--    enable(1, 1'b1);
--    single_window_steps(12, "largest steps");
--    fb_on = 1'b0;
--    $display("%0d windows stepped each beam with shifts 10 and 11", updates[0] - count);
--    if (updates[0] - count < 6)
--      fail($sformatf("only %0d windows stepped beam 0 with the largest steps", updates[0] - count));
--  endtask
--
--  // With a one-frame first entry, the prefetch of the second frame is requested while the
--  // first samples of the enable arrive. A cfg_clk cycle is about 3.1 core cycles, so the
--  // extra cfg_clk cycles before each enable move it through every phase of the slot.
--  task automatic enable_phases(int trials);
--    logic [31:0] value;
--    for (int b = 0; b < BEAMS; b++)
--      reg_write(beam_addr(b, 2), 32'h4);
--    tx_valid_percent = 100;
--    for (int t = 0; t < trials; t++) begin
--      disable_transmit();
--      wait_core(64);
--      wait_cfg(t % 4);
--      enable(1, 1'b1);
--      wait_core(64);
--      for (int b = 0; b < BEAMS; b++) begin
--        reg_read(beam_addr(b, 2), value);
--        if (value[2])
--          fail($sformatf("enable %0d: beam %0d reports a late prefetch", t, b));
--      end
--    end
--    stop_transmit();
--  endtask
--
--  // The low half of word 5 holds no tap, epoch or flag, so it can be written in lines in use
--  task automatic check_line_addresses();
--    logic [31:0] value;
--    for (int b = 0; b < BEAMS; b++)
--      for (int d = 0; d < 32; d++)
--        reg_write(beam_addr(b, 12'h800 + 16*d + 10), {8'(32*b + d), 24'($urandom)});
--    for (int b = 0; b < BEAMS; b++)
--      for (int d = 0; d < 32; d++) begin
--        reg_read(beam_addr(b, 12'h800 + 16*d + 10), value);
--        if (value !== tap_store[b][d][320 +: 32])
--          fail($sformatf("beam %0d dwell %0d: word 5 low half reads %h, written %h", b, d, value,
--                         tap_store[b][d][320 +: 32]));
--      end
-   endtask
- 
-   // RESETS ACROSS ONE SAMPLE'S CROSSING
-@@ -2602,7 +2423,7 @@
+@@ -2782,7 +2974,7 @@
      #(start - $realtime);
      core_reset_now(CORE_RESET_CYCLES);
  
@@ -1151,18 +602,8 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      reg_write(16'h0002, {16'd0, frame - 16'd40});
      enable(0, 1'b0);
      for (int h = 0; h < 4; h++)
-@@ -2657,9 +2478,6 @@
-     for (int b = 0; b < BEAMS; b++)
-       if (updates[b] == 0)
-         fail($sformatf("beam %0d: no tap update after the reset sweeps", b));
--
--    // one lane far ahead with its deskew buffer full
--    deskew_trials();
-   endtask
- 
-   // CONFIGURATION RESET ACROSS THE HANDSHAKE
-@@ -2877,6 +2695,320 @@
-     finish_feedback_checks("all_resets", dwells);
+@@ -3060,6 +3252,320 @@
+     long_page_session(16'h0200);
    endtask
  
 +  // BEAM MUTE
@@ -1482,7 +923,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    // WATCHDOG
  
    initial begin
-@@ -2894,7 +3026,9 @@
+@@ -3077,7 +3583,9 @@
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -1493,7 +934,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      if (!(test_name inside {"workload", "adapt", "resets", "handshake", "enable", "lanes",
                              "pages", "realign", "collide", "elastic_reset_sweep",
                              "cfg_reset_sweep", "all_resets"})) begin
-@@ -2905,6 +3039,8 @@
+@@ -3088,6 +3596,8 @@
        power_on();
      test_ready = 1'b1;
      wait (test_done);
