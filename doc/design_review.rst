@@ -361,9 +361,10 @@ muted beam's word exactly zero for any sample and weight.
      - The specification and doc/interface.rst state the exception and that
        the replayed write follows the same cycle rule from the cycle in
        which it is made.
-     - not tested: the bench resets the core while muted only with no
-       ``CTRL`` write in flight (runs ``handshake`` and ``enable`` with
-       ``+mute``); the replayed write is a known miss of the patched bench
+     - release 1.3: the mute sequences cut two ``CTRL`` writes with ``mute``
+       set by a core reset and check the replayed write by the cycle rule
+       (runs ``handshake`` and ``enable`` with ``+mute``); seen to fail on two
+       broken copies, which sign-off plants as faults
    * - E4
      - With no mute sequences the existing bench never sets ``CTRL`` bits 7:4
        and reads back only bits 2:0, so a capture one cycle early or late
@@ -381,3 +382,39 @@ muted beam's word exactly zero for any sample and weight.
      - The documents say that ``mute`` is changed by a read-modify-write of
        ``CTRL`` (and ``lms_enable`` by one of ``BEAM_CTRL``).
      - doc/interface.rst, doc/integration.rst
+
+Findings of the release 1.3 bench
+---------------------------------
+
+Release 1.3 changes only the testbench. Its new checks were written from the
+specification and doc/interface.rst against the survivors of three other
+mutant draws (runs/bench_1_3.rst). One of them fails on the released RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A partition keeps the last dwell report across a disable, because only
+       a core reset clears it. After a new enable, a returning frame whose
+       number equals that report's is matched at its header and used, inside
+       the hold-off. The specification (Feedback pointer and d(F)) allows no
+       window in the hold-off. It happens when a new origin repeats the frame
+       numbers of the last session and ``ROUND_TRIP`` is set above the real
+       round trip, so the repeated frame returns before the hold-off ends: the
+       window steps the tap line of the old session's dwell. Run ``realign``
+       shows it with ``UPDATES`` 7 where the model has 6.
+     - medium
+     - Not made in this release. The RTL change is small (the scheduler sends
+       a report with ``dw_fb_use`` low on the rising edge of
+       ``CTRL.enable``), but it is a second layout change on the ECO'd top,
+       with its own sign-off configuration, and does not fit this release's
+       run. Until then the host avoids the case by giving a new session an
+       origin at least ``ROUND_TRIP`` frames away from the last one, or by a
+       core reset between sessions.
+     - bench run ``realign`` (fails; tb/pending)
