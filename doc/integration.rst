@@ -603,6 +603,21 @@ the channel. The host must therefore:
 The other beams' LMS needs nothing: each partition adapts on its own lane, and
 the co-beam weights are the host's and are not adapted.
 
+A new session without a core reset
+----------------------------------
+
+The partitions keep the last dwell report across a disable of transmit, and
+only a core reset clears it. In release 1.3 a returning frame whose number
+equals that report's frame is still used in the hold-off of the next session,
+although the specification allows no window there (finding V1 of
+doc/design_review.rst). The host avoids it in either of two ways:
+
+- give the new session a ``START_FRAME`` at least ``ROUND_TRIP`` frames away,
+  modulo 2^16, from every frame of the last session that was in flight at the
+  disable, so that no returning frame number repeats within the hold-off;
+- or pulse ``core_rst_n`` between the sessions, which clears the kept report
+  and restarts the hold-off.
+
 Scan
 ----
 
