@@ -60,3 +60,6 @@ ci_time_1 rehearsal 1,both,CI rehearsal alone to final databases and checks,,,,,
 ci_time_1 rehearsal 2,both,CI rehearsal alone to final databases and checks,,,,,,,8c6ebb7,green in 848 s; function runs side by side at -j 12 for each level; final DEFs byte-equal to the release's so flow figures as release_1_2
 mutant_draws_1,xpic_top_mute,mutant check with seeds 11 12 13,,,,,,,9d0d3cc,all modules 73.3% / 90% / 70% (bar 85%) and control 75% / 75% / 65% (bar 70%): seeds 11 and 13 fail; default draw 96.7% / 90%
 mutant_draws_1,xpic_beam,mutant check with seeds 11 12 13,,,,,,,9d0d3cc,all modules 83.3% / 93.3% / 93.3% (bar 85%) and control 70% / 85% / 85% (bar 70%): seed 11 fails; default draw 100% / 95%
+bench_1_3,both,make signoff from a clean checkout,,,,,,,d4f04dc,SIGNOFF OPEN at both levels: bench coverage mutants gatesim open by finding V1 (realign fails on the released RTL); faults 12 of 12; hand-off stopped on the OPEN verdict
+bench_1_3 draws,xpic_beam,mutant check of draws default 11 12 13 21 22 23,,,,,,,37b5aef,all 100 / 86.7 / 96.7 / 93.3 / 73.3 / 96.7 / 80 % (bar 85) and control 95 / 80 / 100 / 100 / 90 / 90 / 95 % (bar 70) on the bench without the V1 check; draws 21 and 23 fail
+bench_1_3 draws,xpic_top_mute,mutant check of draws default 11 12 13 21 22 23,,,,,,,37b5aef,all 96.7 / 86.7 / 96.7 / 80 / 93.3 / 90 / 80 % (bar 85) and control 90 / 80 / 75 / 85 / 100 / 95 / 90 % (bar 70) on the bench without the V1 check; draws 13 and 23 fail
