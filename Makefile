@@ -4,14 +4,30 @@ TOP := xpic_top
 
 include tools/flow.mk
 
-# RELEASE 1.2
-# The top of release 1.2 is release 1.1's routed top changed by the ECO
-# beam_mute. It is the top that is handed off and that the project's checks
-# judge.
-ECO := beam_mute
-ECO_DIR := eco/$(ECO)
+# RELEASE 1.3
+# The top of release 1.3 is release 1.2's routed top changed by the ECO
+# session_report, and release 1.2's top is release 1.1's changed by the ECO
+# beam_mute (section ECOS). The last ECO'd top is the one that is handed off
+# and that the project's checks judge.
+# Each ECO's level, the level whose final database it changes, the ECOs
+# whose patches its sources take in order, and its own scripts besides.
+ECO_LEVEL_beam_mute := $(TOP)_mute
+ECO_BASE_beam_mute := $(TOP)
+ECO_CHAIN_beam_mute := beam_mute
+ECO_LIB_beam_mute :=
+
+ECO_LEVEL_session_report := $(TOP)_session
+ECO_BASE_session_report := $(ECO_LEVEL_beam_mute)
+ECO_CHAIN_session_report := beam_mute session_report
+ECO_LIB_session_report := eco/start.tcl eco/finish.tcl
+
+ECOS := beam_mute session_report
+
+.PHONY: $(foreach eco,$(ECOS),eco-final-$(eco))
+
+ECO := session_report
 ECO_SRC := build/eco/$(ECO)
-ECO_LEVEL := $(TOP)_mute
+ECO_LEVEL := $(ECO_LEVEL_$(ECO))
 ECO_BUILD := build/$(ECO_LEVEL)
 RELEASE_TOP := $(ECO_BUILD)
 RELEASE_SIGNOFF := $(ECO_LEVEL)
@@ -254,21 +270,13 @@ build/%/6_route.odb: build/%/6_route.stamp
 # ROUTE CHECK
 # The routed database of each level against its constraints, macros,
 # supplies, routes and slack. It changes nothing, so it runs on every call.
-check-route: build/$(PARTITION)/6_route.odb build/$(TOP)/6_route.odb $(RELEASE_TOP)/final.odb
+check-route: build/$(PARTITION)/6_route.odb build/$(TOP)/6_route.odb $(foreach eco,$(ECOS),build/$(ECO_LEVEL_$(eco))/final.odb)
 	@status=0; \
-	for level in $(LEVELS) $(ECO_LEVEL); do \
+	for level in $(LEVELS) $(foreach eco,$(ECOS),$(ECO_LEVEL_$(eco))); do \
 	  echo "route check of $$level"; \
 	  $(MAKE) --no-print-directory -s route-check-$$level || status=1; \
 	done; \
 	exit $$status
-
-# The ECO'd top, from the ECO's own log and router report
-route-check-$(ECO_LEVEL): $(RELEASE_TOP)/final.odb
-	@DESIGN=$(TOP) CFG=flow/$(TOP).cfg.tcl SDC=$(call sdc,$(TOP)) LIBS="$(call libs,$(TOP))" FAST_LIBS="$(call fast_libs,$(TOP))" \
-	  SHIFT_SDC=$(call shift_sdc,$(TOP)) IN=$(RELEASE_TOP)/final.odb LOG=$(RELEASE_TOP)/eco.log DRC=$(RELEASE_TOP)/final_drc.rpt \
-	  PENDING=signoff/pending $(PNR_TOOL) flow/route_check.tcl > $(RELEASE_TOP)/route_check.log 2>&1 \
-	  || { grep -E '^(FAULT|Error|ERROR)' $(RELEASE_TOP)/route_check.log | tail -30; exit 1; }
-	@grep -E '^(route check|routed slack)' $(RELEASE_TOP)/route_check.log
 
 route-check-%:
 	@DESIGN=$* CFG=flow/$*.cfg.tcl SDC=$(call sdc,$*) LIBS="$(call libs,$*)" FAST_LIBS="$(call fast_libs,$*)" \
@@ -432,100 +440,115 @@ gds: beam-gds
 clean-%:
 	rm -rf build/$*
 
-# ECO: BEAM MUTE
-# Release 1.2 changes the top by an ECO on release 1.1's routed top. The RTL
-# and bench changes are patches, applied here to a copy of the sources, so
-# that the sources themselves keep rebuilding release 1.1. The patched RTL is
-# synthesized as the reference of the ECO, and the ECO script brings the
-# change into the routed database and finishes it to fill.
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_$(TOP)))
+# ECOS
+# Each release after 1.1 changes the top by an ECO on the routed top of the
+# release before. The RTL and bench changes are patches, applied here in
+# order to a copy of the sources, so that the sources themselves keep
+# rebuilding release 1.1. The patched RTL is synthesized as the reference of
+# the ECO, and the ECO script brings the change into the routed database of
+# the level below and finishes it to fill.
+# The ECOs, their levels and patch chains are set at the head of this file.
 TB_SOURCES := $(sort $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.v))
-MACRO_LEFS_$(ECO_LEVEL) := $(MACRO_LEFS_$(TOP))
-MACRO_GDS_$(ECO_LEVEL) := $(MACRO_GDS_$(TOP))
 
-$(ECO_SRC)/sources.stamp: $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(sort $(wildcard rtl/*/*.sv)) $(TB_SOURCES) FORCE
-	$(call stamp,$(filter-out FORCE,$^),patch -p1)
+define eco_rules
+$(ECO_LEVEL_$(1))_SRC := build/eco/$(1)
+MACRO_LEFS_$(ECO_LEVEL_$(1)) := $(MACRO_LEFS_$(TOP))
+MACRO_GDS_$(ECO_LEVEL_$(1)) := $(MACRO_GDS_$(TOP))
+
+build/eco/$(1)/sources.stamp: $(foreach eco,$(ECO_CHAIN_$(1)),$(wildcard eco/$(eco)/rtl.patch eco/$(eco)/tb.patch)) $(sort $(wildcard rtl/*/*.sv)) $(TB_SOURCES) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),patch -p1)
 
 # The copy is patched in a folder of its own and moved in place whole, so
 # that a make beside this one never sees it half patched.
-$(ECO_SRC)/sources.done: $(ECO_SRC)/sources.stamp
-	@echo "patches of $(ECO)"
-	@work=$$(mktemp -d $(ECO_SRC)/patch.XXXXXX); \
-	cp -r rtl tb $$work/; \
-	( cd $$work && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/rtl.patch \
-	  && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/tb.patch ) || { rm -rf $$work; exit 1; }; \
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb; \
-	mv -T $$work/rtl $(ECO_SRC)/rtl && mv -T $$work/tb $(ECO_SRC)/tb; \
-	rmdir $$work
-	@touch $@
+build/eco/$(1)/sources.done: build/eco/$(1)/sources.stamp
+	@echo "patches of $(1)"
+	@work=$$$$(mktemp -d build/eco/$(1)/patch.XXXXXX); \
+	cp -r rtl tb $$$$work/; \
+	( cd $$$$work $(foreach patch,$(filter %.patch,$(foreach eco,$(ECO_CHAIN_$(1)),$(wildcard eco/$(eco)/rtl.patch eco/$(eco)/tb.patch))),&& patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(patch)) ) \
+	  || { rm -rf $$$$work; exit 1; }; \
+	rm -rf build/eco/$(1)/rtl build/eco/$(1)/tb; \
+	mv -T $$$$work/rtl build/eco/$(1)/rtl && mv -T $$$$work/tb build/eco/$(1)/tb; \
+	rmdir $$$$work
+	@touch $$@
 
-eco-sources: $(ECO_SRC)/sources.done
+build/$(ECO_LEVEL_$(1))/1_synth.stamp: tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(foreach eco,$(ECO_CHAIN_$(1)),eco/$(eco)/rtl.patch) $(RTL_$(TOP)) $(call sdc,$(TOP)) $(MACRO_LEFS_$(TOP)) $(MACRO_LIB_$(TOP)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(SYNTH_TOOL) $(call libs,$(TOP)) $(THREADS))
 
-$(ECO_BUILD)/1_synth.stamp: tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(ECO_DIR)/rtl.patch $(RTL_$(TOP)) $(call sdc,$(TOP)) $(MACRO_LEFS_$(TOP)) $(MACRO_LIB_$(TOP)) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_TOOL) $(call libs,$(TOP)) $(THREADS))
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp $(ECO_SRC)/sources.done
-	@echo "synthesis of $(TOP) with $(ECO)"
-	@DESIGN=$(TOP) NETLIST=$@ SDC=$(call sdc,$(TOP)) RTL="$(ECO_RTL)" MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \
+build/$(ECO_LEVEL_$(1))/1_synth.v: build/$(ECO_LEVEL_$(1))/1_synth.stamp build/eco/$(1)/sources.done
+	@echo "synthesis of $(TOP) with $(1)"
+	@DESIGN=$(TOP) NETLIST=$$@ SDC=$(call sdc,$(TOP)) RTL="$(addprefix build/eco/$(1)/,$(RTL_$(TOP)))" MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \
 	  SYNTH_LIBS="$(call libs,$(TOP))" BLACKBOXES="$(BLACKBOXES_$(TOP))" THREADS=$(THREADS) \
-	  $(SYNTH_TOOL) > $(@D)/1_synth.log 2>&1 || { tail -30 $(@D)/1_synth.log; exit 1; }
-	@touch $@
-	@grep -E '^cells .*without' $(@D)/1_synth.log
+	  $(SYNTH_TOOL) > $$(@D)/1_synth.log 2>&1 || { tail -30 $$(@D)/1_synth.log; exit 1; }
+	@touch $$@
+	@grep -E '^cells .*without' $$(@D)/1_synth.log
 
-# The ECO reads release 1.1's final database and the timing of its sign-off
-# parasitics, and writes the final database, DEF and netlist of the ECO'd top.
-ECO_INPUTS := $(ECO_DIR)/eco.tcl flow/timing.tcl $(PNR_SETTINGS) $(ECO_SETTINGS) flow/$(TOP).cfg.tcl flow/$(TOP).route.cfg.tcl \
-  $(call sdc,$(TOP)) $(call shift_sdc,$(TOP)) build/$(TOP)/final.odb $(call parasitics,$(TOP)) $(ECO_BUILD)/1_synth.v
+# The ECO reads the final database of the level below and the timing of its
+# sign-off parasitics, and writes the final database, DEF and netlist of the
+# ECO'd top.
+build/$(ECO_LEVEL_$(1))/final.stamp: eco/$(1)/eco.tcl $(ECO_LIB_$(1)) flow/timing.tcl $(PNR_SETTINGS) $(ECO_SETTINGS) flow/$(TOP).cfg.tcl flow/$(TOP).route.cfg.tcl \
+  $(call sdc,$(TOP)) $(call shift_sdc,$(TOP)) build/$(ECO_BASE_$(1))/final.odb $(call parasitics,$(ECO_BASE_$(1))) build/$(ECO_LEVEL_$(1))/1_synth.v FORCE
+	$$(call stamp,$$(filter-out FORCE %/done,$$^) $(call parasitic_files,$(ECO_BASE_$(1))),$(PNR_TOOL) $(RC_TOOL) $(RC_SCALES) $(call libs,$(TOP)) $(call fast_libs,$(TOP)))
 
-$(ECO_BUILD)/final.stamp: $(ECO_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE %/done,$^) $(call parasitic_files,$(TOP)),$(PNR_TOOL) $(RC_TOOL) $(RC_SCALES) $(call libs,$(TOP)) $(call fast_libs,$(TOP)))
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
-	@echo "ECO $(ECO) of $(TOP)"
-	@start=$$(date +%s); \
+build/$(ECO_LEVEL_$(1))/final.odb: build/$(ECO_LEVEL_$(1))/final.stamp
+	@echo "ECO $(1) of $(ECO_BASE_$(1))"
+	@start=$$$$(date +%s); \
 	DESIGN=$(TOP) CFG=flow/$(TOP).cfg.tcl ROUTE_CFG=flow/$(TOP).route.cfg.tcl SDC=$(call sdc,$(TOP)) SHIFT_SDC=$(call shift_sdc,$(TOP)) \
 	  MACRO_LEFS="$(MACRO_LEFS_$(TOP))" LIBS="$(call libs,$(TOP))" FAST_LIBS="$(call fast_libs,$(TOP))" \
-	  IN=build/$(TOP)/final.odb SPEF_DIR=build/$(TOP)/parasitics NETLIST=$(ECO_BUILD)/1_synth.v OUT=$(ECO_BUILD)/final \
-	  RC_TOOL="$(RC_TOOL)" RC_SCALES="$(RC_SCALES)" ECO_SETTINGS=$(ECO_SETTINGS) $(PNR_TOOL) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }; \
-	echo "eco run time $$(( $$(date +%s) - start )) s, $(THREADS) threads" | tee -a $(ECO_BUILD)/eco.log
-	@touch $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v
-	@grep -E '^(eco |scan chain|utilization)' $(ECO_BUILD)/eco.log || true
+	  IN=build/$(ECO_BASE_$(1))/final.odb SPEF_DIR=build/$(ECO_BASE_$(1))/parasitics NETLIST=build/$(ECO_LEVEL_$(1))/1_synth.v OUT=build/$(ECO_LEVEL_$(1))/final \
+	  RC_TOOL="$(RC_TOOL)" RC_SCALES="$(RC_SCALES)" ECO_SETTINGS=$(ECO_SETTINGS) $(PNR_TOOL) eco/$(1)/eco.tcl > build/$(ECO_LEVEL_$(1))/eco.log 2>&1 \
+	  || { tail -30 build/$(ECO_LEVEL_$(1))/eco.log; exit 1; }; \
+	echo "eco run time $$$$(( $$$$(date +%s) - start )) s, $(THREADS) threads" | tee -a build/$(ECO_LEVEL_$(1))/eco.log
+	@touch build/$(ECO_LEVEL_$(1))/final.odb build/$(ECO_LEVEL_$(1))/final.def build/$(ECO_LEVEL_$(1))/final.v
+	@grep -E '^(eco |scan chain|utilization)' build/$(ECO_LEVEL_$(1))/eco.log || true
 
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
-	@test -f $@ || { echo "$@ is missing; remove $< to write it again" >&2; exit 1; }
+build/$(ECO_LEVEL_$(1))/final.def build/$(ECO_LEVEL_$(1))/final.v: build/$(ECO_LEVEL_$(1))/final.odb
+	@test -f $$@ || { echo "$$@ is missing; remove $$< to write it again" >&2; exit 1; }
 
-# The GDS of the ECO'd top keeps the top's cell name.
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt build/$(PARTITION)/final.gds
-	@echo "stream of $(ECO_LEVEL)"
-	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_TOOL) -rd design_name=$(TOP) -rd in_def=$< \
-	  -rd in_files="$(CELL_GDS) $(SRAM_GDS) $(MACRO_GDS_$(TOP))" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/final_gds.log 2>&1 || { tail -30 $(ECO_BUILD)/final_gds.log; exit 1; }
-	@touch $@
+# The GDS of an ECO'd top keeps the top's cell name.
+build/$(ECO_LEVEL_$(1))/final.gds: build/$(ECO_LEVEL_$(1))/final.def build/$(ECO_LEVEL_$(1))/klayout.lyt build/$(PARTITION)/final.gds
+	@echo "stream of $(ECO_LEVEL_$(1))"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_TOOL) -rd design_name=$(TOP) -rd in_def=$$< \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS) $(MACRO_GDS_$(TOP))" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=build/$(ECO_LEVEL_$(1))/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(ECO_LEVEL_$(1))/final_gds.log 2>&1 || { tail -30 build/$(ECO_LEVEL_$(1))/final_gds.log; exit 1; }
+	@touch $$@
 
+# The ECO'd top, from the ECO's own log and router report
+route-check-$(ECO_LEVEL_$(1)): build/$(ECO_LEVEL_$(1))/final.odb
+	@DESIGN=$(TOP) CFG=flow/$(TOP).cfg.tcl SDC=$(call sdc,$(TOP)) LIBS="$(call libs,$(TOP))" FAST_LIBS="$(call fast_libs,$(TOP))" \
+	  SHIFT_SDC=$(call shift_sdc,$(TOP)) IN=build/$(ECO_LEVEL_$(1))/final.odb LOG=build/$(ECO_LEVEL_$(1))/eco.log \
+	  DRC=build/$(ECO_LEVEL_$(1))/final_drc.rpt PENDING=signoff/pending $(PNR_TOOL) flow/route_check.tcl > build/$(ECO_LEVEL_$(1))/route_check.log 2>&1 \
+	  || { grep -E '^(FAULT|Error|ERROR)' build/$(ECO_LEVEL_$(1))/route_check.log | tail -30; exit 1; }
+	@grep -E '^(route check|routed slack)' build/$(ECO_LEVEL_$(1))/route_check.log
+
+eco-final-$(1): build/$(ECO_LEVEL_$(1))/final.def build/$(ECO_LEVEL_$(1))/final.v build/$(ECO_LEVEL_$(1))/final.gds build/$(ECO_LEVEL_$(1))/final.png $(call parasitics,$(ECO_LEVEL_$(1)))
+endef
+
+$(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+
+eco-sources: $(ECO_SRC)/sources.done
 eco-synth: $(ECO_BUILD)/1_synth.v
-eco-final: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(call parasitics,$(ECO_LEVEL))
+eco-final: $(foreach eco,$(ECOS),eco-final-$(eco))
 
 # PROJECT CHECKS
 # Sign-off's function group on the sources of each level, in folders of their
-# own. Sign-off builds the bench three times a configuration (bench, coverage
-# and mutants), each build a make of four jobs, and one translation unit, the
-# testbench's main sequence, holds a build to one core for about eight
-# minutes. With 12 cores a configuration runs its three builds at once, so the
-# three configurations run side by side in CI (runs/ci_time_1.rst).
+# own: the partition, and the released top (the last ECO's configuration).
+# Release 1.1's top configuration keeps its target for its release record;
+# its bench fails by finding V1, which only the ECO session_report mends.
+# Each bench build takes about 40 s (tb/README.rst), and the runs of a
+# configuration share its cores.
 FUNCTION_CORES := 12
 
-check-function: check-function-beam check-function-top check-function-eco
+check-function: check-function-beam check-function-eco
 
-check-function-beam:
+check-function-beam: $(ECO_SRC)/sources.done
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/beam_function
 
 check-function-top:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/top_function
 
-# One bench build, so four cores
 check-function-eco: $(ECO_SRC)/sources.done
-	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench -j 4 --out build/ci/eco_function
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/eco_function
 
 check-unit:
 	tests/unit/run.sh
@@ -622,10 +645,11 @@ report-cells: $(foreach level,$(LEVELS),$(foreach stage,$(CELL_STAGES),build/$(l
 # turn, the hand-off views and their manifests, and the project's own checks
 # on the same databases. The LEF and Liberty views are written before
 # sign-off, whose rebuilt check holds the committed ones to them. Outside CI.
-# The top is signed off as the ECO of release 1.2, whose configuration holds
-# it to release 1.1's routed top; release 1.1's own top run stands in its
-# release record.
-signoff: beam-final beam-gds top-final top-gds eco-final handoff-views $(call parasitics,$(PARTITION))
+# The top is signed off as the ECO of release 1.3, whose configuration holds
+# it to release 1.2's routed top; the runs of releases 1.1 and 1.2 stand in
+# their release records. The partition's bench runs it inside the released
+# top's RTL, so the patched sources come first.
+signoff: eco-sources beam-final beam-gds top-final top-gds eco-final handoff-views $(call parasitics,$(PARTITION))
 	signoff run signoff/$(PARTITION).toml -j 8
 	signoff run signoff/$(ECO_LEVEL).toml -j 8
 	$(MAKE) handoff
@@ -635,6 +659,6 @@ signoff: beam-final beam-gds top-final top-gds eco-final handoff-views $(call pa
 # The patched sources are made once ahead, since three of the targets
 # read them.
 check: eco-sources
-	@scripts/check_all.sh check-function-beam check-function-top check-function-eco check-unit check-reset-x ci-flow
+	@scripts/check_all.sh check-function-beam check-function-eco check-unit check-reset-x ci-flow
 
 include flow/handoff.mk
