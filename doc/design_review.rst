@@ -386,9 +386,10 @@ muted beam's word exactly zero for any sample and weight.
 Findings of the release 1.3 bench
 ---------------------------------
 
-Release 1.3 changes only the testbench. Its new checks were written from the
-specification and doc/interface.rst against the survivors of three other
-mutant draws (runs/bench_1_3.rst). One of them fails on the released RTL.
+Release 1.3's new bench checks were written from the specification and
+doc/interface.rst against the survivors of three other mutant draws
+(runs/bench_1_3.rst). One of them fails on release 1.2's RTL, and release
+1.3 mends that by an ECO on release 1.2's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +411,16 @@ mutant draws (runs/bench_1_3.rst). One of them fails on the released RTL.
        window steps the tap line of the old session's dwell. Run ``realign``
        shows it with ``UPDATES`` 7 where the model has 6.
      - medium
-     - Not made in this release. The RTL change is small (the scheduler sends
-       a report with ``dw_fb_use`` low on the rising edge of
-       ``CTRL.enable``), but it is a second layout change on the ECO'd top,
-       with its own sign-off configuration, and does not fit this release's
-       run. Until then the host avoids the case by giving a new session an
-       origin at least ``ROUND_TRIP`` frames away from the last one, or by a
-       core reset between sessions.
-     - bench run ``realign`` (fails; tb/pending)
+     - ECO ``session_report`` (eco/session_report) on release 1.2's routed
+       top: when ``CTRL.enable`` rises, the scheduler sends a dwell report
+       with ``dw_fb_use`` low, which replaces the report that each partition
+       kept, so no window of the hold-off can match a report that allows its
+       use. Three gates on the D inputs of the scheduler's ``fb_valid`` and
+       ``fb_use`` flip-flops, no flip-flop, clock tree and scan chains
+       unchanged. Signed off under signoff/xpic_top_session.toml, which holds
+       it to release 1.2's layout (``[frozen]``). The top configurations of
+       releases 1.1 and 1.2 keep the failing run in signoff/pending.
+     - bench run ``realign`` (its last check fails on releases 1.1 and 1.2
+       and passes on release 1.3); fault ``no_session_report`` of
+       signoff/xpic_top_session.toml plants release 1.2's scheduler in the
+       release 1.3 sources, and the bench must fail on it

@@ -607,10 +607,15 @@ A new session without a core reset
 ----------------------------------
 
 The partitions keep the last dwell report across a disable of transmit, and
-only a core reset clears it. In release 1.3 a returning frame whose number
-equals that report's frame is still used in the hold-off of the next session,
-although the specification allows no window there (finding V1 of
-doc/design_review.rst). The host avoids it in either of two ways:
+only a core reset clears it. In releases 1.1 and 1.2 a returning frame whose
+number equals that report's frame is used in the hold-off of the next
+session, although the specification allows no window there (finding V1 of
+doc/design_review.rst). Release 1.3 mends this in the top: when
+``CTRL.enable`` rises, the dwell scheduler sends every partition a report
+that allows no window, which replaces the kept one. A host of release 1.3
+needs no step of its own.
+
+A host of a release 1.1 or 1.2 top avoids the case in either of two ways:
 
 - give the new session a ``START_FRAME`` at least ``ROUND_TRIP`` frames away,
   modulo 2^16, from every frame of the last session that was in flight at the
@@ -656,7 +661,8 @@ The partition's lengths come from its scan stitching
 (build/xpic_beam/5_cts.log). The top's come from the ECO of release 1.2
 (build/xpic_top_mute/eco.log), which put the four ``CTRL.mute`` flip-flops
 into chain 24 as a group, and each beam's per-transfer copy into the nearest
-link of chain 25 or 26. The chains hold 19,575 flip-flops, and the longest
+link of chain 25 or 26. The ECO of release 1.3 adds no flip-flop, and its log
+(build/xpic_top_session/eco.log) gives the same lengths. The chains hold 19,575 flip-flops, and the longest
 takes 830 shift cycles, 33.2 us at 40 ns. The
 project's scan shift check passes all 29 chains with these lengths on the
 partition's and the ECO'd top's netlists (make check-scan, runs/eco_mute_1.rst). Only the shift is
