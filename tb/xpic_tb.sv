@@ -201,6 +201,10 @@ module xpic_tb;
   bit tx_pilot_mode = 1'b0;
   int pilot_amplitude = 64;
   bit tx_zero_mode = 1'b0;
+  bit tx_impulse_mode = 1'b0;            // zero but one sample of each polarization a frame
+  localparam int IMPULSE_Y_INDEX = 40;
+  localparam int IMPULSE_X_INDEX = 150;
+  localparam int IMPULSE_AMPLITUDE = 16;
   int tap_range = 700;
 
   // FEEDBACK SETTINGS
@@ -756,7 +760,7 @@ module xpic_tb;
     pilot_t signs;
     if (tx_zero_mode)
       return '0;
-    if (!tx_pilot_mode) begin
+    if (!tx_pilot_mode && !tx_impulse_mode) begin
       for (int i = 0; i < 6; i++)
         word[32*i +: 32] = $urandom;
       return word;
@@ -767,6 +771,19 @@ module xpic_tb;
       pilot_cache_frame = frame;
     end
     signs = pilot_cache;
+    // Y is A(-b + ja) at an X pilot of a + jb, so Im c_h21[0] is exactly 2A. X is set likewise for c_h12[0].
+    if (tx_impulse_mode) begin
+      word = '0;
+      for (int b = 0; b < BEAMS; b++) begin
+        if (sample_index == IMPULSE_Y_INDEX)
+          word[(2*b+1)*24 +: 24] = cplx(signs[4*sample_index + 1] ? IMPULSE_AMPLITUDE : -IMPULSE_AMPLITUDE,
+                                        signs[4*sample_index] ? -IMPULSE_AMPLITUDE : IMPULSE_AMPLITUDE);
+        if (sample_index == IMPULSE_X_INDEX)
+          word[(2*b)*24 +: 24] = cplx(signs[4*sample_index + 3] ? IMPULSE_AMPLITUDE : -IMPULSE_AMPLITUDE,
+                                      signs[4*sample_index + 2] ? -IMPULSE_AMPLITUDE : IMPULSE_AMPLITUDE);
+      end
+      return word;
+    end
     for (int b = 0; b < BEAMS; b++)
       for (int p = 0; p < 2; p++)
         word[(2*b+p)*24 +: 24] = cplx(signs[4*sample_index + 2*p] ? -pilot_amplitude : pilot_amplitude,
@@ -1398,6 +1415,114 @@ module xpic_tb;
 
     // steps of the largest shifts, one window at a time
     largest_steps();
+
+    // every smaller shift on single-sample windows
+    single_sample_steps();
+  endtask
+
+  // SINGLE-SAMPLE WINDOWS
+
+  // Transmit is zero but for one sample on each polarization and the lines start as unity lines,
+  // so the first window of each line has every correlation at 0 or +-32.
+  task automatic single_sample_steps();
+    int dwells[$] = '{1, 2, 4, 7, 9, 11, 13, 15};
+    int lengths[$] = '{1, 1, 1, 1, 1, 1, 1, 1};
+    logic [15:0] start;
+    int first [BEAMS];
+    int stepped_before [BEAMS];
+    int shift;
+    int serial;
+    string label;
+    string shifts [BEAMS];
+
+    disable_transmit();
+    start = 16'h5A00;
+    load_schedule(0, dwells, lengths);
+    load_unity_lines(dwells, start - 16'd40);
+    reg_write(16'h0002, {16'd0, start});
+    for (int b = 0; b < BEAMS; b++) begin
+      first[b] = updates[b];
+      shifts[b] = "";
+    end
+    fb_delay = 2;
+    fb_on = 1'b1;
+    tx_valid_percent = 0;
+    tx_impulse_mode = 1'b1;
+    enable(0, 1'b1);
+
+    for (int i = 0; i < 13; i++) begin
+      // step k of beam b with shift (k + 2b) mod 10
+      for (int b = 0; b < BEAMS; b++) begin
+        shift = (updates[b] - first[b] + 2 * b) % 10;
+        reg_write(beam_addr(b, 0), {24'd0, 4'(shift), 3'd0, 1'b1});
+        stepped_before[b] = updates[b];
+      end
+      serial = last_pushed;
+      tx_valid_percent = 100;
+      wait_frames(1);
+      tx_valid_percent = 0;
+      if (last_pushed == serial)
+        continue;
+
+      serial = last_pushed;
+      wait_lanes_empty();
+      wait_core(LMS_WINDOW_CYCLES);
+      label = $sformatf("single-sample steps, window %h", frame_of[serial]);
+      expect_counters_exact(label);
+      if (win_use.exists(serial) && win_use[serial])
+        for (int b = 0; b < BEAMS; b++)
+          check_tap_line(b, dwell_of[serial], label);
+      for (int b = 0; b < BEAMS; b++)
+        if (updates[b] != stepped_before[b])
+          shifts[b] = $sformatf("%s %0d", shifts[b], step_shift[b]);
+    end
+
+    fb_on = 1'b0;
+    tx_impulse_mode = 1'b0;
+    for (int b = 0; b < BEAMS; b++) begin
+      $display("beam %0d stepped single-sample windows with shifts%s", b, shifts[b]);
+      if (updates[b] - first[b] < 8)
+        fail($sformatf("beam %0d stepped only %0d single-sample windows", b, updates[b] - first[b]));
+    end
+  endtask
+
+  // The other lanes first send only the last sample of the frame, so one pop frees a single
+  // place in the full deskew buffer while the elastic buffer still holds six samples.
+  task automatic staged_catch_up_trial(int h, logic [15:0] frame);
+    longint base [4];
+    string what;
+    what = $sformatf("lane %0d ahead by 22 samples, the others catching up by one", h);
+    trial_mark();
+    level_skew();
+    for (int g = 0; g < 4; g++)
+      base[g] = lane_sent[g];
+    push_untracked_frame(frame);
+    push_untracked_frame(frame + 16'd1);
+    for (int g = 0; g < 4; g++)
+      lane_limit[g] = base[g] + FRAME_SAMPLES;
+    wait_lanes_sent(base, FRAME_SAMPLES);
+    wait_core(40);
+
+    lane_skew_limit = 1000;
+    lane_limit[h] += 22;
+    wait_lane_sent(h, lane_limit[h]);
+    wait_core(40);
+
+    for (int g = 0; g < 4; g++)
+      if (g != h) begin
+        lane_limit[g]++;
+        wait_lane_sent(g, lane_limit[g]);
+      end
+    wait_core(40);
+
+    for (int g = 0; g < 4; g++)
+      lane_limit[g] = NEVER;
+    lane_skew_limit = 4;
+    wait_lanes_sent(base, 2 * (FRAME_SAMPLES + 1));
+    wait_core(LMS_WINDOW_CYCLES);
+    expect_windows(2, what);
+    expect_aligned(what);
+    expect_restarts(4'd0, what);
   endtask
 
   // LANE RESET TIMING
@@ -1910,6 +2035,7 @@ module xpic_tb;
     tx_zero_mode = 1'b1;
     wait_frames(10);
     finish_feedback_checks("lanes", dwells);
+    mismatch_trials();
   endtask
 
   // LANE RECEIVER AND DESKEW TRIALS
@@ -2157,6 +2283,72 @@ module xpic_tb;
     wait_frames(12);
     finish_feedback_checks("pages", all);
     window_report_checks();
+    mid_entry_switch_checks();
+  endtask
+
+  // PAGE SWITCH INSIDE AN ENTRY AND FRAME MISMATCH
+
+  // Switch frame 0x3006 lies inside the second entry of page 0 and after the hold-off
+  task automatic mid_entry_switch_checks();
+    int page0[$] = '{2, 6};
+    int page1[$] = '{9, 12};
+    int lengths0[$] = '{3, 6};
+    int lengths1[$] = '{4, 4};
+    int all[$] = '{2, 6, 9, 12};
+    int first;
+
+    // new session, switch armed inside an entry
+    disable_transmit();
+    load_schedule(0, page0, lengths0);
+    load_schedule(1, page1, lengths1);
+    reg_write(16'h0002, 32'h3000);
+    reg_write(16'h0003, 32'd4);
+    fb_delay = 3;
+    fb_on = 1'b1;
+    tx_valid_percent = 100;
+    enable(0, 1'b1);
+    first = session_first_serial;
+    reg_write(16'h0004, 32'h3006);
+
+    // both pointers moved, switch frame used on the new page
+    wait_frames(first + 12 - serial_now);
+    reg_expect(16'h0004, 32'h10000, 32'h0, "PAGE_SWITCH busy after a switch inside an entry");
+    reg_expect(16'h0005, 32'h3, 32'h3, "both pointers on page 1 after a switch inside an entry");
+    if (!win_use.exists(first + 6) || !win_use[first + 6] || dwell_of[first + 6] != 9)
+      fail("bench set-up: the window of the switch frame was not reported for use on dwell 9");
+    finish_feedback_checks("page switch inside an entry", all);
+  endtask
+
+  // Frame B reaches lane g with another frame number, between frames A and C on every lane.
+  // The header check then fails in run state, so B's window is dropped while the lanes realign.
+  task automatic mismatch_trial(int g, logic [15:0] frame);
+    longint base [4];
+    string what;
+    what = $sformatf("lane %0d header mismatch", g);
+    trial_mark();
+    level_skew();
+    for (int h = 0; h < 4; h++)
+      base[h] = lane_sent[h];
+
+    // frames A, B and C
+    push_untracked_frame(frame);
+    for (int h = 0; h < 4; h++)
+      push_lane_frame(h, (h == g) ? frame + 16'h0101 : frame + 16'd1, 1'b0);
+    push_untracked_frame(frame + 16'd2);
+    wait_lanes_sent(base, 3 * (FRAME_SAMPLES + 1));
+
+    // only A and C complete
+    wait_core(LMS_WINDOW_CYCLES);
+    expect_windows(2, what);
+    reg_expect(16'h0005, 32'h1F00, 32'h1000, {what, ", STATUS"});
+    expect_restarts(4'd0, what);
+  endtask
+
+  // Frame numbers half the 16-bit range from TFN are reported behind the feedback pointer
+  task automatic mismatch_trials();
+    beam_setup(1'b0, 0, 0);
+    for (int g = 0; g < 4; g++)
+      mismatch_trial(g, tfn + 16'h8000 + 16'(4 * g));
   endtask
 
   // PILOT WINDOW REPORTS
@@ -2840,6 +3032,10 @@ module xpic_tb;
 
     // one lane far ahead with its deskew buffer full
     deskew_trials();
+
+    // one place freed at a time
+    for (int h = 0; h < 4; h++)
+      staged_catch_up_trial(h, 16'h0010 + 16'(4 * h));
   endtask
 
   // CONFIGURATION RESET ACROSS THE HANDSHAKE
