@@ -44,3 +44,18 @@ xpic_top_mute,setup_slack_ns,0.256232
 xpic_top_mute,synth_cells,20671
 xpic_top_mute,timed_endpoints,19327
 xpic_top_mute,wire_length_um,3.00639e+06
+xpic_top_session,bench_cycles_per_sample,4
+xpic_top_session,bench_latency_cycles,16
+xpic_top_session,cell_area_um2,464759
+xpic_top_session,core_area_um2,5.55405e+06
+xpic_top_session,die_area_um2,5.97695e+06
+xpic_top_session,excepted_endpoints,188
+xpic_top_session,exceptions,11
+xpic_top_session,hold_slack_ns,0.119062
+xpic_top_session,max_delays_ns,5
+xpic_top_session,period_ns,6.45
+xpic_top_session,power_mw,138.929
+xpic_top_session,setup_slack_ns,0.256285
+xpic_top_session,synth_cells,20744
+xpic_top_session,timed_endpoints,19327
+xpic_top_session,wire_length_um,3.00708e+06
