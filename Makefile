@@ -642,7 +642,8 @@ report-cells: $(foreach level,$(LEVELS),$(foreach stage,$(CELL_STAGES),build/$(l
 
 # SIGN-OFF
 # Every level from this checkout to GDS, the whole sign-off of each level in
-# turn, the hand-off views and their manifests, and the project's own checks
+# turn at the release bars (nothing may be open), the hand-off views and their
+# manifests, and the project's own checks
 # on the same databases. The LEF and Liberty views are written before
 # sign-off, whose rebuilt check holds the committed ones to them. Outside CI.
 # The top is signed off as the ECO of release 1.3, whose configuration holds
@@ -650,8 +651,8 @@ report-cells: $(foreach level,$(LEVELS),$(foreach stage,$(CELL_STAGES),build/$(l
 # their release records. The partition's bench runs it inside the released
 # top's RTL, so the patched sources come first.
 signoff: eco-sources beam-final beam-gds top-final top-gds eco-final handoff-views $(call parasitics,$(PARTITION))
-	signoff run signoff/$(PARTITION).toml -j 8
-	signoff run signoff/$(ECO_LEVEL).toml -j 8
+	signoff run signoff/$(PARTITION).toml --release -j 8
+	signoff run signoff/$(ECO_LEVEL).toml --release -j 8
 	$(MAKE) handoff
 	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-utilization check-reset-x check-mtbf check-unit check-handoff
 
