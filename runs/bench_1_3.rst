@@ -1,10 +1,12 @@
 Bench of release 1.3
 ====================
 
-Release 1.3 changes only the testbench, so that it catches the survivors of
+Release 1.3 changes the testbench, so that it catches the survivors of
 mutant draws other than sign-off's own, and the beam mute's untested cases.
-The RTL, the flow, both ECO files of release 1.2 except the bench patch, and
-every database are those of release 1.2.
+One new check found finding V1, which release 1.3 mends by a second ECO on
+release 1.2's routed top (runs/eco_session_1.rst). The RTL sources, the flow,
+both ECO files of release 1.2 except the bench patch, and the databases of
+the partition and of releases 1.1 and 1.2 are unchanged.
 
 Build time
 ----------
@@ -411,7 +413,7 @@ handshake run's older sweep.
 Finding V1
 ----------
 
-The new check at the end of realign fails on the released RTL. A partition
+The new check at the end of realign failed on release 1.2's RTL. A partition
 keeps the last dwell report across a disable of transmit, since only a core
 reset clears it. After a new enable, a returning frame whose number equals
 that report's frame is matched at its header and used in the hold-off, where
@@ -422,26 +424,74 @@ the specification allows no window.
    [475934000] FAIL frame 7543 of the kept report in the hold-off: beam 0 UPDATES 7, model 6
    [476134000] FAIL frame 7543 of the kept report in the hold-off: beam 0 SKIPPED 7, model 8
 
-The fix in RTL is a report with ``dw_fb_use`` low from the scheduler at the
-rising edge of ``CTRL.enable``, a few gates in the top. It was not made in
-this release: it is a second ECO on the ECO'd top's layout, with its own
-sign-off configuration, and that did not fit the release run. The check stays
-in realign, the run and its netlist runs are listed in signoff/pending, and
-doc/integration.rst tells the host how to avoid the case. Because one run
-fails with no mutant on, sign-off's mutant check cannot score the bench
-(it stops with "with no mutant on, run test=realign ... does not pass"), so
-that check is listed in signoff/pending too.
+The fix is a report with ``dw_fb_use`` low from the scheduler at the rising
+edge of ``CTRL.enable``. It is made in release 1.3 as the ECO session_report
+on release 1.2's routed top, three gates and no flip-flop
+(runs/eco_session_1.rst). The check stays in realign, which passes on the
+ECO'd top's RTL and fails on that of releases 1.1 and 1.2; their top
+configurations list it in signoff/pending. The partition's bench now runs the
+partition inside the released top's RTL, so its configuration lists nothing.
+Fault ``no_session_report`` of the release configuration plants release
+1.2's scheduler in the release sources, and sign-off's bench must fail on it.
 
-Mutant draws
-------------
+Held-out draws
+--------------
 
-The mutant check cannot score the committed bench while realign fails, so the
-draws ran with ``signoff run CONFIG --only mutants [--seed N] -j 1`` in a
-worktree of commit 37b5aef whose only change removes the call of the V1
-check at the end of realign (two lines) and the pending rows of the checks
-that V1 stops. Draws 21 to 23 were held out until the bench was final and then
-run once, beside the others. Coverage in the same worktree passed on both
-configurations (3 of 3 items each).
+Draws 21 to 23 were held out until the bench was final, then run once on both
+configurations on a worktree of commit 37b5aef with the V1 check left out.
+Draws 21 and 23 failed the bar over all modules on the partition's
+configuration (73.3% and 80%), and draw 23 on the ECO configuration (80%).
+Their 25 survivors then got checks as in step one, so draws 21 and 23 were
+tuned on. Draw 22 got no tests and is the one draw still held out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - verdict
+   * - B21-20 (one bit of the error's nonzero test), E23-1 (bit 3 of beam 1's
+       up step)
+     - caught by single-sample steps in adapt: one X and one Y sample a frame
+       make Im c_h21[0] and Im c_h12[0] exactly +32, and every beam steps
+       with nine of the shifts 0 to 9, compared window by window
+   * - B21-90 (the elastic buffer's room near full)
+     - caught in elastic_reset_sweep: one lane 22 samples ahead while the
+       others catch up by one sample and pause, so one pop frees a single
+       place in a full deskew buffer
+   * - E23-12 (leaving run state on a header mismatch)
+     - caught in lanes: each lane in turn sends one frame under another
+       frame number, whose window must be dropped while the lanes realign
+   * - E23-108 (the page switch inside an entry)
+     - caught in pages: a switch at frame 0x3006, inside an entry and after
+       the hold-off, whose window must be used on the new page's dwell
+   * - B21-4, B21-5, B21-9, B21-17, B21-19, B21-25, B21-30, B21-99, B23-14,
+       B23-17, B23-19, B23-22, B23-23, B23-30, B23-101, E23-9, E23-16,
+       E23-21, E23-26, E23-102
+     - listed in tb/README.rst (Known misses), ten under entries that were
+       already there
+
+Each caught survivor was seen to fail on its own mutant, rebuilt with the new
+bench from the draw's instrumented design:
+
+.. code-block:: text
+
+   B21-20   adapt                FAIL single-sample steps, window 5a02: beam 0 dwell 4 tap line differs
+   E23-1    adapt                FAIL single-sample steps, window 5a03: beam 1 dwell 7 tap line differs
+   B21-90   elastic_reset_sweep  FAIL lane 0 ahead by 22 samples, the others catching up by one: beam 0 completed 1 windows, expected 2
+   E23-12   lanes                FAIL lane 0 header mismatch: beam 0 completed 3 windows, expected 2
+   E23-108  pages                FAIL page switch inside an entry: beam 0 dwell 9 tap line differs
+
+With no mutant on, all twelve runs pass on release 1.3's RTL from the zero,
+ones and random (seeds 1 to 3) starts, and the patched copy's mute runs and
+pages, lanes and realign pass from the zero, ones and random start.
+
+Mutant draws on the final bench
+-------------------------------
+
+Every draw ran again on the final bench and on release 1.3's sources, with
+``signoff run CONFIG --only mutants [--seed N] -j 1`` in a worktree of commit
+a9a8c40, the release run's commit. The default draws are the release run's.
+The ECO configuration is now signoff/xpic_top_session.toml.
 
 .. list-table::
    :header-rows: 1
@@ -453,139 +503,129 @@ configurations (3 of 3 items each).
      - survivors
    * - xpic_beam
      - default
-     - 100.0%, 30 of 30
-     - 95.0%, 19 of 20
-     - 90
+     - 100.0%
+     - 95.0%
+     - release run
    * - xpic_beam
      - 11
-     - 86.7%, 26 of 30
-     - 80.0%, 16 of 20
+     - 86.7%
+     - 80.0%
      - 7, 18, 21, 30, 101, 102, 106, 107
    * - xpic_beam
      - 12
-     - 96.7%, 29 of 30
-     - 100.0%, 20 of 20
+     - 96.7%
+     - 100.0%
      - 28
    * - xpic_beam
      - 13
-     - 93.3%, 28 of 30
-     - 100.0%, 20 of 20
+     - 93.3%
+     - 100.0%
      - 11, 18
    * - xpic_beam
-     - 21
-     - 73.3%, 22 of 30 (**fail**)
-     - 90.0%, 18 of 20
-     - 4, 5, 9, 17, 19, 20, 25, 30, 90, 99
+     - 21 (tuned on)
+     - 76.7% (**fail**)
+     - 95.0%
+     - 4, 5, 9, 17, 19, 25, 30, 99
    * - xpic_beam
-     - 22
-     - 96.7%, 29 of 30
-     - 90.0%, 18 of 20
+     - 22 (held out)
+     - 96.7%
+     - 90.0%
      - 15, 92, 104
    * - xpic_beam
-     - 23
-     - 80.0%, 24 of 30 (**fail**)
-     - 95.0%, 19 of 20
-     - 14, 17, 19, 22, 23, 30, 101
-   * - xpic_top_mute
+     - 23 (tuned on)
+     - 76.7% (**fail**)
+     - 95.0%
+     - 14, 17, 19, 22, 23, 24, 30, 101
+   * - xpic_top_session
      - default
-     - 96.7%, 29 of 30
-     - 90.0%, 18 of 20
-     - 2, 96, 102
-   * - xpic_top_mute
+     - 96.7%
+     - 90.0%
+     - release run
+   * - xpic_top_session
      - 11
-     - 86.7%, 26 of 30
-     - 80.0%, 16 of 20
+     - 86.7%
+     - 80.0%
      - 1, 21, 23, 25, 90, 94, 108, 113
-   * - xpic_top_mute
+   * - xpic_top_session
      - 12
-     - 96.7%, 29 of 30
-     - 75.0%, 15 of 20
+     - 96.7%
+     - 75.0%
      - 11, 90, 98, 104, 106, 109
-   * - xpic_top_mute
+   * - xpic_top_session
      - 13
-     - 80.0%, 24 of 30 (**fail**)
-     - 85.0%, 17 of 20
-     - 4, 6, 9, 23, 25, 30, 103, 105, 109
-   * - xpic_top_mute
-     - 21
-     - 93.3%, 28 of 30
-     - 100.0%, 20 of 20
+     - 76.7% (**fail**)
+     - 80.0%
+     - 4, 6, 8, 9, 23, 25, 30, 101, 103, 105, 109
+   * - xpic_top_session
+     - 21 (tuned on)
+     - 93.3%
+     - 100.0%
      - 25, 26
-   * - xpic_top_mute
-     - 22
-     - 90.0%, 27 of 30
-     - 95.0%, 19 of 20
-     - 2, 15, 32, 104
-   * - xpic_top_mute
-     - 23
-     - 80.0%, 24 of 30 (**fail**)
-     - 90.0%, 18 of 20
-     - 1, 9, 12, 16, 21, 26, 102, 108
+   * - xpic_top_session
+     - 22 (held out)
+     - 93.3%
+     - 100.0%
+     - 2, 15
+   * - xpic_top_session
+     - 23 (tuned on)
+     - 86.7%
+     - 95.0%
+     - 9, 16, 21, 26, 102
 
-Draws 11 and 12 now pass both bars on both configurations, and draw 11 of the
-partition passes where it failed before (86.7% against 83.3%). Draw 13 of the
-ECO configuration still fails over all modules (80%): its six remaining
-survivors there are listed with their reasons above (E13-4, E13-6, E13-9,
-E13-23, E13-25, E13-30), so no test can catch them, and the bar is missed by
-mutants that sign-off's proof did not settle in its time.
+Three draws miss the bar over all modules, every control bar is met:
 
-Of the held-out draws, 21 and 23 fail the bar over all modules on the
-partition's configuration (73.3% and 80%), and 23 on the ECO configuration
-(80%). Their survivors were not given tests. The session ended before any
-attempt, so these misses are listed without the three attempts that a missed
-bar calls for, and draws 21 to 23 are still held out (none was tuned on).
-Among them are a partition output the top never reads (``beam_out_valid``
-inverted), the LMS rail step (``step_rail`` stuck at 0), a correlator error
-bit, lost resets of registers written before use, SRAM power pins and enables,
-and window handover terms of the kind listed for draws 11 to 13. They are the
-next work on the bench.
-
+- Draws 21 and 23 of the partition. Every survivor over all modules there is
+  a listed one except B23-24, so no check on the ports can raise them to
+  26 of 30 with the present list. B21 rose from 73.3% to 76.7% (B21-20
+  caught).
+- Draw 13 of the ECO configuration, at 76.7% where it was 80%. Its listed
+  survivors are as before (E13-4, E13-6, E13-9, E13-23, E13-25, E13-30), and
+  E13-8 (``u_beam2.in_data`` without a reset), which the proof had settled as
+  equivalent in the earlier run, was left undecided in this one. A proof
+  gets about a minute, and this run shared the machine with eleven other
+  draws and the release run.
+- B23-24 and E13-101 are the same mutant (the pilot window's report flag
+  taken from any report while a window fills, not only its own frame's). On
+  release 1.2's RTL all_resets catches it, also with the final bench
+  (``FAIL beam 2 frame 0205 sample 0: output matches neither the stepped nor
+  the previous taps``, E13-101 rebuilt by hand). On release 1.3's RTL it
+  survives: the report that exposed it was one that the session report now
+  replaces. It can change the ports when a report for another frame reaches
+  a partition while a usable window fills, and no run now makes that case.
+  A check for it is not written; it is listed in tb/README.rst as a miss
+  that the ports can show.
 
 Run time
 --------
 
-All twelve runs of the plain bench took 22.3 s together from the zero start,
-realign failing at its last check, on a machine busy with builds; the twelve
-runs of the patched copy, with both mute runs, 27.8 s. Sign-off's limit is
-40 s. pages grew most, from 1.1 to 4.3 s, because a report can arrive after
-a window's fill only with a round trip of about 110 frames.
+All twelve runs of the final bench took 21.8 s together from the zero start
+on release 1.3's RTL. At sign-off, on the release run's busy machine, the
+partition's configuration took 24.5 s and the top's, with the mute runs,
+34.7 s, against a limit of 40 s for all runs together; on the working build
+the top's took 27.1 s. The new single-sample steps add about 1.3 s to adapt
+and the staged catch-up about 0.55 s to elastic_reset_sweep. pages grew most
+over the release, from 1.1 to 4.3 s, because a report can arrive after a
+window's fill only with a round trip of about 110 frames.
 
-No CI rehearsal of the new bench was timed alone: the session ended first.
-The bench check of the partition took 73 s where release 1.2's took 650 to
-701 s, so CI is expected to be shorter than 848 s, but that is not measured.
+CI, timed alone, is in runs/ci_time_1.rst.
 
 Not done
 --------
 
-- The fix of finding V1.
+- A check that catches B23-24 and E13-101 on release 1.3's RTL.
+- Draws 21 and 23 of the partition and 13 of the ECO configuration miss the
+  bar over all modules.
 - The listed survivors were not proved equivalent. The reasons rest on the
   RTL, the mutated netlists and scratch probes.
 - The host rule for setting a beam's LMS again after an unmute is not run:
   the muted beam's LMS stays off after the unmute in the mute sequences.
-- The run times above were measured on a loaded machine.
+- The run times above were measured on a loaded machine, except where said.
 
 The release run
 ---------------
 
-``make signoff`` ran in a fresh clone of commit d4f04dc with HOME and the
-build folder empty (3,174 s). It rebuilt both levels and the ECO, then:
-
-.. code-block:: text
-
-   SIGNOFF OPEN xpic_beam (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults
-   SIGNOFF OPEN xpic_top_mute (not signed off): 29 passed; open: bench, coverage, mutants, gatesim, levels
-   PASS  faults       12 of 12 items passed, 410 s
-   PASS  record       17 of 17 items passed, 0 s
-
-Every open item is finding V1's failing run, or a check that needs every run
-to pass. ``levels`` is open on the top because the partition's run is not a
-pass. The hand-off then stopped, since it takes only a signed-off database
-(``xpic_beam: ... says OPEN; the hand-off takes a signed-off database only``),
-so the project's checks after it did not run in that clone. The first try, at
-commit 37b5aef, failed on coverage, which was not yet listed.
-
-Release 1.3 is therefore not signed off. Release 1.2 (commit 55bc54e) stays
-the signed-off release. The databases were rebuilt by the clone, and the
-partition's record check (17 of 17 figures within 2% of runs/signoff.csv)
-and the top's (17 of 17) passed, but they were not compared byte for byte
-with release 1.2's.
+The first release run, at commit d4f04dc before finding V1 was mended, gave
+SIGNOFF OPEN on both configurations, every open item being V1's failing run
+or a check that needs every run to pass. The release run of the final bench
+with the ECO session_report, at commit a9a8c40, gave SIGNOFF PASS at the
+release bars on both (runs/release_1_3.rst).

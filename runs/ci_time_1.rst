@@ -212,3 +212,32 @@ survivors (90; 2, 96 and 102) are unchanged.
 Not measured: CI's own machine. The counts are pinned for this machine's 15
 cores, and a machine with fewer would run the function checks slower, not
 differently.
+
+Release 1.3
+-----------
+
+Release 1.3 changes what ``make check`` runs. The ECO configuration's
+function checks now include coverage and mutants, on release 1.3's top
+(signoff/xpic_top_session.toml), and release 1.1's top configuration left the
+test command. The flow runs both ECOs, release 1.2's and release 1.3's, and
+the bench builds in about 40 s instead of 8 to 9 minutes.
+
+A rehearsal of commit ebd6c43 alone on the developers' machine, from a fresh
+clone beside the locked files with HOME and the build folder empty, was green
+in 1,001 s (16.7 minutes), against the limit of 30 minutes. Per step in
+runs/ci_steps_3.csv, generated like the others by scripts/ci/timeline.py:
+
+.. code-block:: text
+
+   check-function-beam   lock, design, bench, coverage, mutants   4 to 329 s (bench 111, coverage 134, mutants 324)
+   check-function-eco    lock, design, bench, coverage, mutants   4 to 465 s (bench 121, coverage 147, mutants 460)
+   ci-flow               both levels to final databases            4 to 444 s
+   check-route           both ECOs (89 s and 61 s) and route checks   496 to 720 s
+   check-mtbf            181 s
+   closing count         checks: 5 passed, 0 failed
+
+The function checks now end well before the flow. The chain that sets the
+total is ci-flow and the checks after it, which grew from 848 s by the
+second ECO, its synthesis and the MTBF simulations. The machine's load
+peaked at 14.7 cores while both function checks ran their mutants, and
+averaged 5.7 over the run.
