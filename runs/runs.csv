@@ -63,3 +63,8 @@ mutant_draws_1,xpic_beam,mutant check with seeds 11 12 13,,,,,,,9d0d3cc,all modu
 bench_1_3,both,make signoff from a clean checkout,,,,,,,d4f04dc,SIGNOFF OPEN at both levels: bench coverage mutants gatesim open by finding V1 (realign fails on the released RTL); faults 12 of 12; hand-off stopped on the OPEN verdict
 bench_1_3 draws,xpic_beam,mutant check of draws default 11 12 13 21 22 23,,,,,,,37b5aef,all 100 / 86.7 / 96.7 / 93.3 / 73.3 / 96.7 / 80 % (bar 85) and control 95 / 80 / 100 / 100 / 90 / 90 / 95 % (bar 70) on the bench without the V1 check; draws 21 and 23 fail
 bench_1_3 draws,xpic_top_mute,mutant check of draws default 11 12 13 21 22 23,,,,,,,37b5aef,all 96.7 / 86.7 / 96.7 / 80 / 93.3 / 90 / 80 % (bar 85) and control 90 / 80 / 75 / 85 / 100 / 95 / 90 % (bar 70) on the bench without the V1 check; draws 13 and 23 fail
+eco_session_1,xpic_top_session,ECO session_report on release 1.2's routed top,0.082,,0.098,,0,,673bc7f,flow figures on its own extraction: 3 cells added and 7 nets routed again; slacks as release 1.2's
+release_1_3,both,make signoff from a clean checkout at the release bars,0.256,,0.119,,0,,a9a8c40,SIGNOFF PASS xpic_beam (31) and xpic_top_session (34; frozen; faults 13 of 13; record 17 of 17); 10 project checks pass; databases of releases 1.1 and 1.2 byte-equal to release 1.2's
+bench_1_3 final draws,xpic_beam,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,a9a8c40,all 86.7 / 96.7 / 93.3 / 76.7 / 96.7 / 76.7 % (bar 85) and control 80 / 100 / 100 / 95 / 90 / 95 % (bar 70); default 100 / 95 in the release run; draws 21 and 23 fail
+bench_1_3 final draws,xpic_top_session,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,a9a8c40,all 86.7 / 96.7 / 76.7 / 93.3 / 93.3 / 86.7 % (bar 85) and control 80 / 75 / 80 / 100 / 100 / 95 % (bar 70); default 96.7 / 90 in the release run; draw 13 fails
+ci_time_3,both,CI rehearsal alone from a fresh clone,,,,,,,ebd6c43,green in 1001 s (limit 1800 s)
