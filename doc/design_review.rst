@@ -424,3 +424,13 @@ doc/interface.rst against the survivors of three other mutant draws
        and passes on release 1.3); fault ``no_session_report`` of
        signoff/xpic_top_session.toml plants release 1.2's scheduler in the
        release 1.3 sources, and the bench must fail on it
+   * - V2
+     - The bench's only case of a report for another frame reaching a
+       partition while a usable window fills was the report that V1 kept.
+       With the session report, no run makes that case, so a pilot window
+       that took its usable flag from any report during the fill would pass
+       (mutants B23-24 and E13-101, caught on release 1.2's RTL).
+     - low (bench)
+     - Not made. A run needs a report of another frame, with ``dw_fb_use``
+       low, inside a usable window's fill.
+     - none; listed in tb/README.rst (Known misses) and runs/bench_1_3.rst
