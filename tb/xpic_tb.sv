@@ -921,17 +921,22 @@ module xpic_tb;
   int last_pushed = 0;
 
   task automatic push_feedback(int serial);
-    lane_item_t item;
     if (!frame_of.exists(serial))
       return;
     last_pushed = serial;
+    push_frame_head(serial, FRAME_SAMPLES);
+  endtask
+
+  // Header and the first samples of a frame on every lane
+  task automatic push_frame_head(int serial, int count);
+    lane_item_t item;
     for (int g = 0; g < 4; g++) begin
       item.header = 1'b1;
       item.serial = serial;
       item.index = -1;
       item.data = {16'($urandom), frame_of[serial]};
       lane_queue[g].push_back(item);
-      for (int n = 0; n < FRAME_SAMPLES; n++) begin
+      for (int n = 0; n < count; n++) begin
         item.header = 1'b0;
         item.index = n;
         item.data = fb_window[g][serial][32*n +: 32];
@@ -2464,24 +2469,6 @@ module xpic_tb;
 
   // PILOT WINDOW REPORTS
 
-  // Only the header and the first samples, so that the top reports the frame and the window stays open
-  task automatic push_report_header(int serial, int count);
-    lane_item_t item;
-    for (int g = 0; g < 4; g++) begin
-      item.header = 1'b1;
-      item.serial = serial;
-      item.index = -1;
-      item.data = {16'($urandom), frame_of[serial]};
-      lane_queue[g].push_back(item);
-      for (int n = 0; n < count; n++) begin
-        item.header = 1'b0;
-        item.index = n;
-        item.data = fb_window[g][serial][32*n +: 32];
-        lane_queue[g].push_back(item);
-      end
-    end
-  endtask
-
   // Pending flag cleared by the host, so that the next window of the dwell can be used
   task automatic release_line(int dwell, logic [15:0] epoch_value);
     logic [31:0] word;
@@ -2517,14 +2504,14 @@ module xpic_tb;
     release_line(dwell_of[newer], frame_of[older]);
 
     // report of a frame behind the feedback pointer
-    push_report_header(newer, 12);
+    push_frame_head(newer, 12);
     push_feedback(older);
     wait_lanes_empty();
     wait_core(LMS_WINDOW_CYCLES + 400);
     expect_counters_exact($sformatf("frame %h after frame %h", frame_of[older], frame_of[newer]));
 
     // report kept through a disable
-    push_report_header(newer, 12);
+    push_frame_head(newer, 12);
     wait_lanes_empty();
     wait_core(200);
     disable_transmit();
@@ -2544,6 +2531,9 @@ module xpic_tb;
     foreach (touched[i])
       for (int b = 0; b < BEAMS; b++)
         check_tap_line(b, touched[i], "after the report windows");
+
+    // window of another frame on the kept report
+    other_frame_windows(older, newer, touched);
 
     // kept report in the hold-off of a new session
     kept_report_in_holdoff(older, newer, touched);
@@ -2573,6 +2563,30 @@ module xpic_tb;
       for (int b = 0; b < BEAMS; b++)
         check_tap_line(b, touched[i], "after the window in the hold-off");
     stop_transmit();
+  endtask
+
+  // KEPT REPORT AND OTHER FRAMES
+
+  // The kept report names the newer frame with use high. A window of the older frame must still be
+  // skipped, so both lines are released with an epoch that would let the older window step either one.
+  task automatic other_frame_windows(int older, int newer, int touched[$]);
+    if (win_use[older])
+      fail("bench set-up: the older window is marked for use");
+    for (int trial = 0; trial < 2; trial++) begin
+      release_line(dwell_of[older], frame_of[older]);
+      release_line(dwell_of[newer], frame_of[older]);
+      done_count.delete(older);
+
+      repeat (trial) @(posedge fb_clk_l[0]);
+      push_feedback(older);
+      wait_lanes_empty();
+      wait_core(LMS_WINDOW_CYCLES + 400);
+      expect_counters_exact($sformatf("window %0d of frame %h on the kept report of frame %h",
+                                      trial, frame_of[older], frame_of[newer]));
+    end
+    foreach (touched[i])
+      for (int b = 0; b < BEAMS; b++)
+        check_tap_line(b, touched[i], "after the windows of another frame");
   endtask
 
   // HOST WRITE AND DWELL SWITCH AGAINST THE LINE UPDATE

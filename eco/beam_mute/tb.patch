@@ -16,7 +16,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The bench keeps the dwell and frame bookkeeping itself: the transmit pointer,
  prefetch and bank switch, the feedback pointer with its hold-off and
  self-advance, page switches and the window counters.
-@@ -33,6 +33,27 @@
+@@ -37,6 +37,27 @@
  clock gate model in ``tb/models``, and prints each run's verdict and time.
  Logs go to ``build/tb``, or to the folder in ``TB_BUILD``.
  
@@ -44,7 +44,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Every register, SRAM word and unset bench variable starts at zero by default.
  ``tb/run.sh ones`` starts them all at one, and ``tb/run.sh random SEED`` at
  random values, which also reseeds the bench's stimulus. Every run must pass
-@@ -103,14 +124,14 @@
+@@ -115,14 +136,14 @@
         the 16-bit wrap, follows on every lane. A is dropped as the oldest head,
         and only B completes.
       - pass
@@ -62,7 +62,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - Words offered long before ``CTRL.enable``: none accepted; the first
         accepted word is sample 0 of ``START_FRAME`` (0xFFFE), dwell switches on
         one-frame entries of page 1, a page switch in the middle of an entry
-@@ -118,8 +139,51 @@
+@@ -130,8 +151,51 @@
         starts in that entry again (bit 10 of the length field). Then every
         address one bit 7 away from a top register or a partition register
         reads 0, and writes to them leave the registers and sticky flags as
@@ -115,7 +115,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=lanes``
       - Lanes at the full 257/256 rate with jitter for 24 frames, the last ten
         with ``test_mode`` at 1 and every reset high (no restart, drop,
-@@ -220,6 +284,22 @@
+@@ -260,6 +324,22 @@
         17, and tap lines and counters follow the model.
       - pass from seeds 1 to 4
  
@@ -138,7 +138,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Lane reset timing is checked against the rule of the Mimas-XPIC
  specification (section Lane receiver). After ``fb_rst_n`` rises, the
  lane drops every sample launched before the fourth ``fb_clk`` rising edge and
-@@ -233,8 +313,8 @@
+@@ -273,8 +353,8 @@
  time step with one.
  
  The model self-test (``tb/xpic_model_test.sv``) checks rounding, saturation,
@@ -149,7 +149,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Assumptions
  -----------
-@@ -243,7 +323,12 @@
+@@ -283,7 +363,12 @@
    schedule can be loaded before the first enable.
  - The first dwell's load at enable behaves as a prefetch for frame
    ``START_FRAME``: a pending line is released with that frame as its epoch.
@@ -163,7 +163,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - A completed window during the hold-off, or while transmit is disabled,
    counts in ``SKIPPED``, except that while transmit is disabled a window is
    used on the report that the partition kept from before the disable. A window cut short by a reset or lane restart is not
-@@ -316,6 +401,10 @@
+@@ -356,6 +441,10 @@
    reset. The deskew controller is already aligning and no window is open, so
    the extra pulse changes nothing at the top ports. The sweep checks only that
    the restart is reported on the reset lane and on no other.
@@ -301,7 +301,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    bit lms_enable_beam [BEAMS];
    int step_shift [BEAMS];
    longint target [BEAMS];
-@@ -363,7 +365,7 @@
+@@ -367,7 +369,7 @@
          if (!wdata[0] && ctrl_reg[0])
            running = 1'b0;
          disabling = 1'b0;
@@ -310,7 +310,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
        end
        16'h0002: start_frame_reg = wdata[15:0];
        16'h0003: round_trip_reg = wdata[15:0];
-@@ -517,11 +519,11 @@
+@@ -521,11 +523,11 @@
    endtask
  
    task automatic enable(int page, bit lms);
@@ -324,7 +324,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    endtask
  
    // TRANSMIT POINTER MODEL
-@@ -643,6 +645,10 @@
+@@ -647,6 +649,10 @@
      logic [191:0] data;
      logic [191:0] alt;
      logic [3:0] alt_mask;
@@ -335,7 +335,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    } expect_t;
  
    expect_t expected [$];
-@@ -651,6 +657,181 @@
+@@ -655,6 +661,181 @@
    int alt_serial [BEAMS];
    int alt_samples [BEAMS];
  
@@ -517,7 +517,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    task automatic on_transfer(logic [191:0] word);
      logic [191:0] u;
      logic [191:0] u_alt;
-@@ -672,13 +853,18 @@
+@@ -676,13 +857,18 @@
          u_alt[b*48 +: 48] = pair;
        end
      end
@@ -539,7 +539,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      expected.push_back(item);
      // The feedback follows the expected output, so a wrong word does not also disturb adaptation
      for (int b = 0; b < BEAMS; b++)
-@@ -830,6 +1016,7 @@
+@@ -847,6 +1033,7 @@
          fail("dac_valid without a transfer");
        end else begin
          item = expected.pop_front();
@@ -547,7 +547,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
          if (item.due != cycle)
            fail($sformatf("dac_valid %0d cycles after its transfer", cycle - item.due + 16));
          if (cycle - item.due + 16 > max_latency)
-@@ -849,6 +1036,10 @@
+@@ -866,6 +1053,10 @@
                                 re(dac_data[(2*b+p)*24 +: 24]), im(dac_data[(2*b+p)*24 +: 24]),
                                 re(item.data[(2*b+p)*24 +: 24]), im(item.data[(2*b+p)*24 +: 24])));
          end
@@ -558,7 +558,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
        end
        last_dac = dac_data;
        last_dac_known = 1'b1;
-@@ -1062,6 +1253,7 @@
+@@ -1084,6 +1275,7 @@
      running = 1'b0;
      disabling = 1'b0;
      ctrl_reg = '0;
@@ -566,7 +566,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      start_frame_reg = 16'd0;
      round_trip_reg = 16'd45410;
      tfn = 16'd0;
-@@ -1159,7 +1351,7 @@
+@@ -1181,7 +1373,7 @@
  
    task automatic check_reset_values(string what);
      reg_expect(16'h0000, 32'hFFFFFFFF, ID_VALUE, {what, " ID"});
@@ -575,7 +575,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      reg_expect(16'h0002, 32'h0000FFFF, 32'd0, {what, " START_FRAME"});
      reg_expect(16'h0003, 32'h0000FFFF, 32'd45410, {what, " ROUND_TRIP"});
      reg_expect(16'h0004, 32'h0001FFFF, 32'd0, {what, " PAGE_SWITCH"});
-@@ -1266,7 +1458,7 @@
+@@ -1288,7 +1480,7 @@
    endtask
  
    task automatic restore_after_core_reset(logic [15:0] start, logic [15:0] round_trip, bit lms);
@@ -584,7 +584,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      reg_write(16'h0002, {16'd0, start});
      reg_write(16'h0003, {16'd0, round_trip});
      if (lms)
-@@ -1722,7 +1914,7 @@
+@@ -1852,7 +2044,7 @@
        if (value[15:0] !== old && value[15:0] !== written)
          fail($sformatf("cfg offset %0d: START_FRAME torn to %h", j, value[15:0]));
        reg_expect(16'h0003, 32'hFFFF, 32'd1234, "ROUND_TRIP after cfg_rst_n");
@@ -593,7 +593,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      end
  
      // both resets in each cfg cycle of a read
-@@ -2782,7 +2974,7 @@
+@@ -2988,7 +3180,7 @@
      #(start - $realtime);
      core_reset_now(CORE_RESET_CYCLES);
  
@@ -602,7 +602,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      reg_write(16'h0002, {16'd0, frame - 16'd40});
      enable(0, 1'b0);
      for (int h = 0; h < 4; h++)
-@@ -3060,6 +3252,320 @@
+@@ -3270,6 +3462,320 @@
      long_page_session(16'h0200);
    endtask
  
@@ -923,7 +923,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    // WATCHDOG
  
    initial begin
-@@ -3077,7 +3583,9 @@
+@@ -3287,7 +3793,9 @@
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -934,7 +934,7 @@ diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      if (!(test_name inside {"workload", "adapt", "resets", "handshake", "enable", "lanes",
                              "pages", "realign", "collide", "elastic_reset_sweep",
                              "cfg_reset_sweep", "all_resets"})) begin
-@@ -3088,6 +3596,8 @@
+@@ -3298,6 +3806,8 @@
        power_on();
      test_ready = 1'b1;
      wait (test_done);
