@@ -7,12 +7,12 @@ Rehearsal 1
 Commit b806969 was cloned beside the locked files and ``.ci/run`` was started
 as CI starts it, with HOME empty, an empty build folder and nothing else
 running on the machine (15 cores, 48 GB). It was green in 4,190 s (70 minutes)
-against the aim of 30. ``scripts/ci/timeline.py`` sampled the run's process
-tree once a second and wrote runs/ci_steps_1.csv, one row per tool call with
+against the aim of 30. ``tools/timeline.py`` sampled the run's process
+tree once a second and wrote tools/ci_steps_1.csv, one row per tool call with
 its make target, start, end, pinned thread count and the cores it used on
 average (its processor time over its wall time). That file is generated:
-``scripts/ci/timeline.py record PID SAMPLES`` samples the tree under the
-process PID until it ends, and ``scripts/ci/timeline.py table SAMPLES CSV``
+``tools/timeline.py record PID SAMPLES`` samples the tree under the
+process PID until it ends, and ``tools/timeline.py table SAMPLES CSV``
 writes the table.
 
 ``make check`` starts four targets side by side. Their spans:
@@ -141,7 +141,7 @@ Rehearsal 2
 -----------
 
 Commit 8c6ebb7 was run the same way, alone on the machine. It was green in
-848 s (14.1 minutes). Per step (runs/ci_steps_2.csv, generated like the
+848 s (14.1 minutes). Per step (tools/ci_steps_2.csv, generated like the
 first):
 
 .. list-table::
@@ -225,7 +225,7 @@ the bench builds in about 40 s instead of 8 to 9 minutes.
 A rehearsal of commit ebd6c43 alone on the developers' machine, from a fresh
 clone beside the locked files with HOME and the build folder empty, was green
 in 1,001 s (16.7 minutes), against the limit of 30 minutes. Per step in
-runs/ci_steps_3.csv, generated like the others by scripts/ci/timeline.py:
+tools/ci_steps_3.csv, generated like the others by tools/timeline.py:
 
 .. code-block:: text
 
