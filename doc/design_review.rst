@@ -426,11 +426,14 @@ doc/interface.rst against the survivors of three other mutant draws
        release 1.3 sources, and the bench must fail on it
    * - V2
      - The bench's only case of a report for another frame reaching a
-       partition while a usable window fills was the report that V1 kept.
-       With the session report, no run makes that case, so a pilot window
-       that took its usable flag from any report during the fill would pass
-       (mutants B23-24 and E13-101, caught on release 1.2's RTL).
+       partition while a window fills was the report that V1 kept. With the
+       session report, no run made that case, so a pilot window that took its
+       usable flag from the latest report during the fill passed (mutants
+       B23-24 and E13-101, caught on release 1.2's RTL).
      - low (bench)
-     - Not made. A run needs a report of another frame, with ``dw_fb_use``
-       low, inside a usable window's fill.
-     - none; listed in tb/README.rst (Known misses) and runs/bench_1_3.rst
+     - Run ``realign`` now sends, with transmit disabled and the kept report
+       naming frame F+1 with ``dw_fb_use`` high, two whole windows of frame
+       F with both tap lines released. F was never reported for use, so both
+       must be skipped.
+     - bench run ``realign``; it fails on B23-24 and E13-101 (``UPDATES`` 7,
+       model 6) and passes on release 1.3's RTL (runs/bench_1_3.rst)
