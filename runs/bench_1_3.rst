@@ -441,8 +441,8 @@ Draws 21 to 23 were held out until the bench was final, then run once on both
 configurations on a worktree of commit 37b5aef with the V1 check left out.
 Draws 21 and 23 failed the bar over all modules on the partition's
 configuration (73.3% and 80%), and draw 23 on the ECO configuration (80%).
-Their 25 survivors then got checks as in step one, so draws 21 and 23 were
-tuned on. Draw 22 got no tests and is the one draw still held out.
+Their 25 survivors then got checks as those of draws 11 to 13 did, so draws
+21 and 23 were tuned on. Draw 22 got no tests and is the one draw still held out.
 
 .. list-table::
    :header-rows: 1
@@ -485,13 +485,102 @@ With no mutant on, all twelve runs pass on release 1.3's RTL from the zero,
 ones and random (seeds 1 to 3) starts, and the patched copy's mute runs and
 pages, lanes and realign pass from the zero, ones and random start.
 
+Second round on the failing draws
+---------------------------------
+
+After the first release run, draws 21 and 23 of the partition and draw 13 of
+the ECO configuration still missed the bar over all modules. Their survivors
+got a second round of work, on commit 5ecd58f and dc39a5e.
+
+- **B23-24 and E13-101** (the pilot window's usable flag taken from the
+  latest report during the fill). realign now sends, with transmit disabled
+  and the kept report naming frame F+1 with ``dw_fb_use`` high, two whole
+  windows of frame F, the second one lane clock later, with both tap lines
+  released so that a wrongly usable window would step one. F was never
+  reported for use, so both must be skipped (doc/specification.rst,
+  Sign-error LMS update). Both mutants fail it, and release 1.3's RTL passes
+  it from the zero, ones and random 1 to 3 starts. It adds about 54 us of
+  simulated time and 0.2 s to realign.
+
+  .. code-block:: text
+
+     B23-24   realign  FAIL window 0 of frame 7542 on the kept report of frame 7543: beam 0 UPDATES 7, model 6
+     E13-101  realign  FAIL window 0 of frame 7542 on the kept report of frame 7543: beam 2 UPDATES 7, model 6
+
+- **B23-30** (the fill's dwell taken from every report) survives the new
+  check. Its entry in tb/README.rst now gives its own reason and the one case
+  that is not ruled out: a window taken on the kept report while transmit is
+  disabled, with the enable raised during its fill and a ``ROUND_TRIP`` short
+  enough that the first report of the new session arrives before the last
+  sample. The specification does not say whether that window may be used.
+- **B21-5, B23-22 and B23-23** (a window completing while both windows are
+  held). A scratch probe tried to reach the case that doc/interface.rst
+  specifies (the window is dropped and counted in ``SKIPPED``). It used
+  one-frame dwells (a prefetch every frame), the LMS on every window,
+  back-to-back host reads of the tap store through the register port, lane
+  skew 4 or 20, and the feedback delayed by 0 to 1,008 core cycles in steps
+  of 16, 128 runs in all. The longest hold measured was 300 core cycles (the
+  RTL gives 285 plus at most 16 of waiting for the tap store), and two
+  completions were never closer than 796 cycles (at most 26 items of the
+  next window can wait in a lane, so at least 230 lane clocks, about 710
+  cycles, remain). No window was dropped, and the three stay listed with the
+  bound in place of a margin.
+- **B21-4** (the partition's output valid inverted). The top leaves
+  ``beam_out_valid`` open, and sign-off's bench may watch only the top's
+  ports, so a check of the partition pin timing (doc/specification.rst,
+  transmit latency at the partition pins) cannot be written in the bench.
+  It stays listed.
+- **E13-8** (a partition's transmit input data register without a reset).
+  Draw 13 of the ECO configuration was run again alone, at ``-j 3`` on a
+  machine with a load of about 2 (1,331 s). The proof again did not settle
+  it, and it survived. It is now listed with the cycle argument: the
+  register loads the pin on every edge and the FIR takes it only with the
+  reset input valid register high.
+
+The other survivors of these draws (B21-9, B21-17, B21-19, B21-25, B21-30,
+B23-14, B23-17, B23-19, E13-4, E13-6, E13-9, E13-23, E13-25, E13-30) were read
+again against the specification's ports and registers, and no check was
+found for them. Their entries are unchanged.
+
+The stress probe also showed a weakness of the bench. In 31 of the 128 runs
+the DAC words at sample 0 of a frame differed from the model's, 30 of them at
+a skew of 20 (for example ``FAIL frame 0001 sample 0 beam 0 pol 0: dac
+-61,-61j, model -59,-55j``). That scenario keeps transmit running over
+one-frame entries with the LMS on and the host reading the tap store, which
+no run of the bench does. Each failure was traced with the design's own
+signals, and the design did what the specification asks in every one; the
+tap store's order (prefetch, LMS, host) held in all 31 traces.
+
+- In 29 runs at a skew of 20, a lane ran 18 to 20 samples ahead, its elastic
+  buffer dropped a sample and the lane restarted, so the partial window was
+  dropped as doc/specification.rst (Lane receiver) requires. The bench's model
+  has no overflow and still stepped the line for the lost window. The twelve
+  runs keep the skew below the buffering, and overflow only in the lane
+  overflow trial of resets, which expects it.
+- In 2 runs, the last lane launched a header 13 core cycles before the frame
+  that ends the hold-off. The model judges the hold-off when the header is
+  launched and skipped the window, while the header reached the top 21
+  cycles later, after the hold-off, and the design used it. The launch to
+  top delay is 18 to 21 cycles. In the twelve runs no header lands closer
+  than 62 cycles to a frame boundary, from any start state, so no run can
+  meet this gap. Judging the hold-off 20 cycles after the launch, with a
+  guard on headers near a boundary, made all 128 stress cases at skews of 4
+  and 12 pass in a scratch copy. It is not in the bench.
+
+Both are limits of the model outside what the twelve runs do, and are
+listed under Not done.
+
 Mutant draws on the final bench
 -------------------------------
 
 Every draw ran again on the final bench and on release 1.3's sources, with
-``signoff run CONFIG --only mutants [--seed N] -j 1`` in a worktree of commit
-a9a8c40, the release run's commit. The default draws are the release run's.
-The ECO configuration is now signoff/xpic_top_session.toml.
+``signoff run CONFIG --only mutants [--seed N] -j 1`` or ``-j 2`` in a
+worktree of commit dc39a5e, the release run's commit. The default draws are
+the release run's. The ECO configuration is signoff/xpic_top_session.toml.
+Draws 11 to 13, 21 and 23 of the partition and 13 of the ECO configuration
+ran beside the release run, the others on an idle machine after it. The last
+two columns give the figures on the bench of the first release run (commit
+a9a8c40).
 
 .. list-table::
    :header-rows: 1
@@ -501,125 +590,164 @@ The ECO configuration is now signoff/xpic_top_session.toml.
      - all modules (bar 85%)
      - control logic (bar 70%)
      - survivors
+     - a9a8c40, all / control
    * - xpic_beam
      - default
      - 100.0%
      - 95.0%
      - release run
+     - 100% / 95%
    * - xpic_beam
      - 11
      - 86.7%
      - 80.0%
      - 7, 18, 21, 30, 101, 102, 106, 107
+     - 86.7% / 80%
    * - xpic_beam
      - 12
      - 96.7%
      - 100.0%
      - 28
+     - 96.7% / 100%
    * - xpic_beam
      - 13
      - 93.3%
      - 100.0%
      - 11, 18
+     - 93.3% / 100%
    * - xpic_beam
      - 21 (tuned on)
      - 76.7% (**fail**)
      - 95.0%
      - 4, 5, 9, 17, 19, 25, 30, 99
+     - 76.7% / 95%
    * - xpic_beam
      - 22 (held out)
      - 96.7%
      - 90.0%
      - 15, 92, 104
+     - 96.7% / 90%
    * - xpic_beam
      - 23 (tuned on)
-     - 76.7% (**fail**)
+     - 80.0% (**fail**)
      - 95.0%
-     - 14, 17, 19, 22, 23, 24, 30, 101
+     - 14, 17, 19, 22, 23, 30, 101
+     - 76.7% / 95%
    * - xpic_top_session
      - default
      - 96.7%
      - 90.0%
      - release run
+     - 96.7% / 90%
    * - xpic_top_session
      - 11
      - 86.7%
      - 80.0%
      - 1, 21, 23, 25, 90, 94, 108, 113
+     - 86.7% / 80%
    * - xpic_top_session
      - 12
      - 96.7%
      - 75.0%
      - 11, 90, 98, 104, 106, 109
+     - 96.7% / 75%
    * - xpic_top_session
      - 13
      - 76.7% (**fail**)
-     - 80.0%
-     - 4, 6, 8, 9, 23, 25, 30, 101, 103, 105, 109
+     - 85.0%
+     - 4, 6, 8, 9, 23, 25, 30, 103, 105, 109
+     - 76.7% / 80%
    * - xpic_top_session
      - 21 (tuned on)
      - 93.3%
      - 100.0%
      - 25, 26
+     - 93.3% / 100%
    * - xpic_top_session
      - 22 (held out)
      - 93.3%
      - 100.0%
      - 2, 15
+     - 93.3% / 100%
    * - xpic_top_session
      - 23 (tuned on)
      - 86.7%
      - 95.0%
      - 9, 16, 21, 26, 102
+     - 86.7% / 95%
 
-Three draws miss the bar over all modules, every control bar is met:
+The V2 check caught B23-24 and E13-101, and no other figure moved. Mutants
+that hung count as caught, and sign-off set aside those it judged to be
+written before their first read; neither kind is a survivor.
 
-- Draws 21 and 23 of the partition. Every survivor over all modules there is
-  a listed one except B23-24, so no check on the ports can raise them to
-  26 of 30 with the present list. B21 rose from 73.3% to 76.7% (B21-20
-  caught).
-- Draw 13 of the ECO configuration, at 76.7% where it was 80%. Its listed
-  survivors are as before (E13-4, E13-6, E13-9, E13-23, E13-25, E13-30), and
-  E13-8 (``u_beam2.in_data`` without a reset), which the proof had settled as
-  equivalent in the earlier run, was left undecided in this one. A proof
-  gets about a minute, and this run shared the machine with eleven other
-  draws and the release run.
-- B23-24 and E13-101 are the same mutant (the pilot window's report flag
-  taken from any report while a window fills, not only its own frame's). On
-  release 1.2's RTL all_resets catches it, also with the final bench
-  (``FAIL beam 2 frame 0205 sample 0: output matches neither the stepped nor
-  the previous taps``, E13-101 rebuilt by hand). On release 1.3's RTL it
-  survives: the report that exposed it was one that the session report now
-  replaces. It can change the ports when a report for another frame reaches
-  a partition while a usable window fills, and no run now makes that case.
-  A check for it is not written; it is listed in tb/README.rst as a miss
-  that the ports can show.
+Three draws still miss the bar over all modules, and every control bar is
+met. A draw of 30 needs 26 caught to pass.
+
+- Partition draw 21, at 76.7% (23 of 30). Its seven survivors over all
+  modules (B21-4, B21-5, B21-9, B21-17, B21-19, B21-25, B21-30) are listed.
+- Partition draw 23, at 80.0% (24 of 30). Its six (B23-14, B23-17, B23-19,
+  B23-22, B23-23, B23-30) are listed.
+- Draw 13 of the ECO configuration, at 76.7% (23 of 30). Its seven (E13-4,
+  E13-6, E13-8, E13-9, E13-23, E13-25, E13-30) are listed. E13-8 was settled
+  as equivalent by the proof in an earlier draw of this configuration, on a
+  bench before the final one, and in no run since, also when run alone.
+
+Three attempts were made on these draws:
+
+1. The first tuning round (commits up to a9a8c40) added single-sample LMS
+   steps, a staged catch-up in the elastic buffers, a header mismatch on each
+   lane and a page switch inside an entry. It caught B21-20, B21-90, E23-1,
+   E23-12 and E23-108, raised partition draw 21 from 73.3% to 76.7% and made
+   draw 23 of the ECO configuration pass.
+2. The second round (commit 5ecd58f) added the other-frame windows on the
+   kept report to realign, for finding V2. It caught B23-24 and E13-101,
+   raised partition draw 23 from 76.7% to 80.0% and the control figure of
+   draw 13 from 80% to 85%.
+3. The third round (commit dc39a5e and the probes above) aimed at the rest.
+   The window-drop probe of 128 runs found no way to drop a window, so B21-5,
+   B23-22 and B23-23 stay listed with the derived bound. A check of B21-4 at
+   the partition's pins cannot be written in a bench that may watch only the
+   top's ports. E13-8 survived alone, and the others were read again without
+   a new check.
+
+The survivors that remain are listed one by one in tb/README.rst, either with
+a reason why no behaviour at the ports can differ or, for B23-30, with the one
+unspecified case that is not ruled out.
 
 Run time
 --------
 
 All twelve runs of the final bench took 21.8 s together from the zero start
-on release 1.3's RTL. At sign-off, on the release run's busy machine, the
-partition's configuration took 24.5 s and the top's, with the mute runs,
-34.7 s, against a limit of 40 s for all runs together; on the working build
-the top's took 27.1 s. The new single-sample steps add about 1.3 s to adapt
-and the staged catch-up about 0.55 s to elastic_reset_sweep. pages grew most
-over the release, from 1.1 to 4.3 s, because a report can arrive after a
-window's fill only with a round trip of about 110 frames.
+on release 1.3's RTL. At sign-off in the first release run, on a machine busy
+with mutant draws, the partition's configuration took 24.5 s and the top's,
+with the mute runs, 34.7 s; in the second release run, beside twelve draws,
+25.2 s and 40.1 s, and sign-off noted that the top's runs took over 40 s. The
+bench passed both times. After the machine was replaced, with nothing else
+running, sign-off's ``--only bench`` at commit dc39a5e gave 32.9 s for the
+partition's configuration and 34.0 s for the top's (``rtl_simulation_s``).
+The new single-sample steps add about 1.3 s to adapt, the staged catch-up
+about 0.55 s to elastic_reset_sweep and the other-frame windows 0.2 s to
+realign. pages grew most over the release, from 1.1 to 4.3 s, because a
+report can arrive after a window's fill only with a round trip of about 110
+frames.
 
 CI, timed alone, is in runs/ci_time_1.rst.
 
 Not done
 --------
 
-- A check that catches B23-24 and E13-101 on release 1.3's RTL.
 - Draws 21 and 23 of the partition and 13 of the ECO configuration miss the
-  bar over all modules.
+  bar over all modules after three attempts.
 - The listed survivors were not proved equivalent. The reasons rest on the
   RTL, the mutated netlists and scratch probes.
+- The bench's model has no lane overflow outside the overflow trial of
+  resets, and it judges a frame's hold-off when the header is launched, 18
+  to 21 cycles before it reaches the top. The twelve runs meet neither case,
+  and the stress probe showed both.
 - The host rule for setting a beam's LMS again after an unmute is not run:
   the muted beam's LMS stays off after the unmute in the mute sequences.
-- The run times above were measured on a loaded machine, except where said.
+- The top's twelve runs take 34.0 s alone against sign-off's 40 s, and went
+  over it on a busy machine.
 
 The release run
 ---------------

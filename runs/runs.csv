@@ -68,3 +68,7 @@ release_1_3,both,make signoff from a clean checkout at the release bars,0.256,,0
 bench_1_3 final draws,xpic_beam,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,a9a8c40,all 86.7 / 96.7 / 93.3 / 76.7 / 96.7 / 76.7 % (bar 85) and control 80 / 100 / 100 / 95 / 90 / 95 % (bar 70); default 100 / 95 in the release run; draws 21 and 23 fail
 bench_1_3 final draws,xpic_top_session,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,a9a8c40,all 86.7 / 96.7 / 76.7 / 93.3 / 93.3 / 86.7 % (bar 85) and control 80 / 75 / 80 / 100 / 100 / 95 % (bar 70); default 96.7 / 90 in the release run; draw 13 fails
 ci_time_3,both,CI rehearsal alone from a fresh clone,,,,,,,ebd6c43,green in 1001 s (limit 1800 s)
+release_1_3 second run,both,make signoff from a clean checkout at the release bars,0.256,,0.119,,0,,dc39a5e,SIGNOFF PASS xpic_beam (31) and xpic_top_session (34; frozen; faults 13 of 13; record); 10 project checks pass; databases of all levels byte-equal to the first run's (a9a8c40)
+bench_1_3 draws on dc39a5e,xpic_beam,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,dc39a5e,all 86.7 / 96.7 / 93.3 / 76.7 / 96.7 / 80.0 % (bar 85) and control 80 / 100 / 100 / 95 / 90 / 95 % (bar 70); default 100 / 95 in the release run; draws 21 and 23 fail; B23-24 caught
+bench_1_3 draws on dc39a5e,xpic_top_session,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,dc39a5e,all 86.7 / 96.7 / 76.7 / 93.3 / 93.3 / 86.7 % (bar 85) and control 80 / 75 / 85 / 100 / 100 / 95 % (bar 70); default 96.7 / 90 in the release run; draw 13 fails; E13-101 caught
+bench_1_3 time alone,both,signoff --only bench on an idle machine,,,,,,,dc39a5e,rtl_simulation_s 32.9 (xpic_beam) and 34.0 (xpic_top_session) against 40
