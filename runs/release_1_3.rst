@@ -1,8 +1,8 @@
 Release 1.3
 ===========
 
-Release 1.3 is the bench of runs/bench_1_3.rst with the held-out draws'
-checks, and the ECO session_report on release 1.2's routed top
+Release 1.3 is the bench of runs/bench_1_3.rst with the checks of both tuning
+rounds, and the ECO session_report on release 1.2's routed top
 (runs/eco_session_1.rst), which mends finding V1. Its top is signed off under
 signoff/xpic_top_session.toml, and its partition is that of releases 1.0 to
 1.2.
@@ -10,37 +10,54 @@ signoff/xpic_top_session.toml, and its partition is that of releases 1.0 to
 The release run
 ---------------
 
-A fresh clone of commit a9a8c40 beside the locked files, with HOME empty and
-the build folder empty, ran ``make signoff`` in 3,211 s. It rebuilt both
+A fresh clone of commit dc39a5e beside the locked files, with HOME empty and
+the build folder empty, ran ``make signoff`` in 3,184 s. It rebuilt both
 levels of release 1.1, the ECO of release 1.2 and the ECO of release 1.3,
 wrote the hand-off views, ran the whole sign-off of the partition and of the
 release configuration at the release bars (``signoff run --release``), wrote
-the hand-off and ran the project's checks on the same databases.
+the hand-off and ran the project's checks on the same databases. Twelve
+mutant draws ran on the same machine at the same time (runs/bench_1_3.rst).
 
 .. code-block:: text
 
    SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS xpic_top_session: 34 passed
-   PASS  frozen       6 of 6 items passed       (cells_added 3, cells_moved 0, nets_rerouted 8)
-   PASS  faults       13 of 13 items passed, 566 s
-   PASS  mutants      2 of 2 items passed       (partition 100% / 95%, top 96.7% / 90%)
-   PASS  record       17 of 17 items passed     (each configuration)
+   PASS  frozen       (cells_added 3, cells_moved 0, nets_rerouted 8)
+   PASS  faults       13 of 13 items passed, 561 s
+   PASS  mutants      partition 100% / 95%, top 96.7% / 90%
+   PASS  coverage     partition 100% / 98.5%, top 99.5% / 97.8% of lines / branches
+   PASS  record       (each configuration)
+   note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow   (top bench)
    checks: 10 passed, 0 failed                  (route, eq, scan, gray, flat, utilization,
                                                  reset-x, mtbf, unit, handoff)
 
-In the clone the ECO of release 1.2 took 90 s and that of release 1.3 64 s,
-both at four threads. The top configuration's figures in runs/signoff.csv were
-recorded before, by sign-off's ``--record`` run on the working build at
-commit 20b0bb5 (SIGNOFF PASS, 33 checks, record not applicable), which holds
-the same databases and the bench before the held-out draws' checks.
+The top's twelve runs took 40.1 s together at sign-off and the partition's
+25.2 s, with the mutant draws beside them. Sign-off only notes a time over
+40 s, and the bench passed.
+
+The first release run
+---------------------
+
+Release 1.3 was first signed off from a fresh clone of commit a9a8c40 in
+3,211 s, with the same verdicts, and tagged at 3b0ff2f. Its bench missed the
+case of review finding V2, and the second tuning round added that check and
+two notes to the bench (commits 5ecd58f and dc39a5e). The release was then
+run again, and the tag ``release-1.3`` now names the commit that holds this
+record. The first release commit keeps the tag ``release-1.3-first-run``.
+
+In the first run's clone the ECO of release 1.2 took 90 s and that of release
+1.3 64 s, both at four threads (95 s and 58 s in the second). The top
+configuration's figures in runs/signoff.csv were recorded before, by
+sign-off's ``--record`` run on the working build at commit 20b0bb5 (SIGNOFF
+PASS, 33 checks, record not applicable), which holds the same databases.
 
 Databases against release 1.2
 -----------------------------
 
-The clone's final databases of the partition, of release 1.1's top and of
-release 1.2's ECO'd top were compared with those of release 1.2's release
-clone. ``final.odb``, ``final.def`` and ``final.v`` are byte-equal at all
-three levels. The GDS files differ only in the dates of their library and
+The final databases of the first run's clone, of the partition, of release
+1.1's top and of release 1.2's ECO'd top, were compared with those of release
+1.2's release clone. ``final.odb``, ``final.def`` and ``final.v`` are
+byte-equal at all three levels. The GDS files differ only in the dates of their library and
 structure records, and ``strmcmp`` finds each pair equal (it was seen to
 fail on release 1.2's and 1.3's tops, which differ by the ECO's vias and
 cells). Release 1.3's own top is new. Its clone databases are byte-equal to
@@ -64,6 +81,10 @@ the working build from which the README's figures were read.
    * - xpic_top_session (release 1.3)
      - 3d8e5777a7ef
      - new; netlist e1c7f4865729, GDS ca5a2a62e4b7
+
+The second release run's clone databases of all four levels are byte-equal
+to the first run's (odb, def and v), and ``strmcmp`` finds each pair of GDS
+files equal. The bench changes no database.
 
 The hand-off LEF of the top is byte-equal to release 1.2's, and its Liberty
 differs by at most 0.17 ps in any table entry (runs/eco_session_1.rst).
@@ -104,12 +125,15 @@ Figures
      - 1.993, 0.725 / 0.897, 0.325 ns
      - the same
    * - bench run time at sign-off, all twelve runs
-     - partition 24.5 s, top 34.7 s (on a machine busy with mutant draws)
+     - partition 25.2 s, top 40.1 s (second run, on a machine busy with
+       twelve mutant draws); 24.5 s and 34.7 s in the first run
      - 19 s and 27 s on the working build
 
 The top's bench time is the nearest figure to a limit: sign-off wants all
-runs under 40 s together. On the working build, with fewer jobs beside it,
-the same bench took 27.1 s.
+runs under 40 s together and notes a longer time. The developers' machine was
+replaced after the release run. On the new one, with nothing else running,
+sign-off's ``--only bench`` at commit dc39a5e took 34.0 s for the top's
+configuration and 32.9 s for the partition's (``rtl_simulation_s``).
 
 Checked after the release run
 -----------------------------
@@ -118,4 +142,5 @@ The kit's stricter antenna deck (the kit's antenna.drc with a driver's diode
 counted only where one is drawn, written at run time as ``signoff help
 closing`` gives it) ran by hand on release 1.3's top GDS with the partitions
 merged in (final.gds, SHA-256 ca5a2a62e4b7...). It took 1,070 s and reported
-0 items in the 31 rule categories of its report.
+0 items in the 31 rule categories of its report. It ran on the first release
+run's GDS, which ``strmcmp`` finds equal to the second run's.
