@@ -241,3 +241,36 @@ total is ci-flow and the checks after it, which grew from 848 s by the
 second ECO, its synthesis and the MTBF simulations. The machine's load
 peaked at 14.7 cores while both function checks ran their mutants, and
 averaged 5.7 over the run.
+
+Release 1.3 on the replacement machine
+--------------------------------------
+
+The developers' machine was replaced after release 1.3's release run. The
+first rehearsal on the new one, at commit 08c94c9, failed after 428 s in
+the floorplan check:
+
+.. code-block:: text
+
+   File "scripts/check_floorplan.py", line 6, in <module>
+     import tkinter
+   ModuleNotFoundError: No module named 'tkinter'
+   checks: 4 passed, 1 failed
+
+The check reads the flow's Tcl settings through tkinter's Tcl interpreter,
+and ``.ci/run`` installed only make and python3; the old machine had
+python3-tk already. ``.ci/run`` now installs python3-tk and python3-numpy (the
+MTBF measurement imports numpy). A rehearsal of commit 0988e22 alone, from a
+fresh clone beside the locked files with HOME and the build folder empty, was
+green in 864 s (14.4 minutes). Per step in tools/ci_steps_4.csv:
+
+.. code-block:: text
+
+   check-function-beam   lock, design, bench, coverage, mutants   3 to 263 s
+   check-function-eco    lock, design, bench, coverage, mutants   3 to 399 s
+   ci-flow               both levels to final databases            3 to 356 s
+   check-route           both ECOs (75 s and 57 s) and route checks   401 to 593 s
+   check-mtbf            193 s
+   closing count         checks: 5 passed, 0 failed
+
+The machine's load peaked at 14.3 cores and averaged 5.6. The new machine is
+faster for layout and slower for the bench's simulation (runs/bench_1_3.rst).
