@@ -746,8 +746,8 @@ Not done
   and the stress probe showed both.
 - The host rule for setting a beam's LMS again after an unmute is not run:
   the muted beam's LMS stays off after the unmute in the mute sequences.
-- The top's twelve runs take 34.0 s alone against sign-off's 40 s, and went
-  over it on a busy machine.
+- The top's twelve runs take 34.0 to 34.8 s alone against sign-off's 40 s,
+  and went over it on a busy machine.
 
 The release run
 ---------------

@@ -35,6 +35,33 @@ The top's twelve runs took 40.1 s together at sign-off and the partition's
 25.2 s, with the mutant draws beside them. Sign-off only notes a time over
 40 s, and the bench passed.
 
+Confirmation on the replacement machine
+---------------------------------------
+
+The developers' machine was replaced after the release run, and every build
+on it was lost. The release was run again, alone, from a fresh clone of
+commit 0988e22, whose sources and flow are those of dc39a5e (the commits
+between them move the CI sampler into tools/ and add two packages to
+``.ci/run``). ``make signoff`` took 2,859 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS xpic_top_session: 34 passed
+   PASS  frozen       6 of 6 items passed       (cells_added 3, cells_moved 0, nets_rerouted 8)
+   PASS  faults       13 of 13 items passed, 485 s
+   PASS  mutants      partition 100% / 95%, top 96.7% / 90%
+   PASS  coverage     partition 100% / 98.5%, top 99.5% / 97.8% of lines / branches
+   PASS  slack        partition +0.434 / +0.043 ns, top +0.256 / +0.119 ns
+   figures: power_mw=138.93 (top)
+   checks: 10 passed, 0 failed
+
+The bench's twelve runs took 24.1 s for the partition's configuration and
+34.8 s for the top's, with no note. The final DEF and netlist of every level
+have the same SHA-256 digests as the release run's (table below), so the
+layout repeats on another machine. The GDS files were not compared, because
+the release run's were lost with the old machine.
+
 The first release run
 ---------------------
 
@@ -126,14 +153,15 @@ Figures
      - the same
    * - bench run time at sign-off, all twelve runs
      - partition 25.2 s, top 40.1 s (second run, on a machine busy with
-       twelve mutant draws); 24.5 s and 34.7 s in the first run
+       twelve mutant draws); 24.5 s and 34.7 s in the first run; 24.1 s and
+       34.8 s alone in the confirmation run
      - 19 s and 27 s on the working build
 
 The top's bench time is the nearest figure to a limit: sign-off wants all
-runs under 40 s together and notes a longer time. The developers' machine was
-replaced after the release run. On the new one, with nothing else running,
-sign-off's ``--only bench`` at commit dc39a5e took 34.0 s for the top's
-configuration and 32.9 s for the partition's (``rtl_simulation_s``).
+runs under 40 s together and notes a longer time. On the replacement machine,
+with nothing else running, it took 34.8 s in the confirmation run and 34.0 s
+in sign-off's ``--only bench`` at commit dc39a5e (``rtl_simulation_s``; 24.1
+s and 32.9 s for the partition's configuration).
 
 Checked after the release run
 -----------------------------

@@ -72,3 +72,6 @@ release_1_3 second run,both,make signoff from a clean checkout at the release ba
 bench_1_3 draws on dc39a5e,xpic_beam,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,dc39a5e,all 86.7 / 96.7 / 93.3 / 76.7 / 96.7 / 80.0 % (bar 85) and control 80 / 100 / 100 / 95 / 90 / 95 % (bar 70); default 100 / 95 in the release run; draws 21 and 23 fail; B23-24 caught
 bench_1_3 draws on dc39a5e,xpic_top_session,mutant check of draws 11 12 13 21 22 23 on the final bench,,,,,,,dc39a5e,all 86.7 / 96.7 / 76.7 / 93.3 / 93.3 / 86.7 % (bar 85) and control 80 / 75 / 85 / 100 / 100 / 95 % (bar 70); default 96.7 / 90 in the release run; draw 13 fails; E13-101 caught
 bench_1_3 time alone,both,signoff --only bench on an idle machine,,,,,,,dc39a5e,rtl_simulation_s 32.9 (xpic_beam) and 34.0 (xpic_top_session) against 40
+ci_time_4 first,both,CI rehearsal alone from a fresh clone on the replacement machine,,,,,,,08c94c9,failed in 428 s at the floorplan check: no module named tkinter (python3-tk not installed by .ci/run)
+ci_time_4,both,CI rehearsal alone from a fresh clone on the replacement machine,,,,,,,0988e22,green in 864 s (limit 1800 s)
+release_1_3 confirmation,both,make signoff alone from a clean checkout on the replacement machine,0.256,,0.119,,0,,0988e22,SIGNOFF PASS xpic_beam (31) and xpic_top_session (34; frozen; faults 13 of 13; record) in 2859 s; 10 project checks pass; final DEF and netlist digests of every level equal to the release run's; bench 24.1 / 34.8 s
