@@ -4,42 +4,22 @@ TOP := xpic_top
 
 include tools/flow.mk
 
-# RELEASE 1.3
-# The top of release 1.3 is release 1.2's routed top changed by the ECO
-# session_report, and release 1.2's top is release 1.1's changed by the ECO
-# beam_mute (section ECOS). The last ECO'd top is the one that is handed off
-# and that the project's checks judge.
-# Each ECO's level, the level whose final database it changes, the ECOs
-# whose patches its sources take in order, and its own scripts besides.
-ECO_LEVEL_beam_mute := $(TOP)_mute
-ECO_BASE_beam_mute := $(TOP)
-ECO_CHAIN_beam_mute := beam_mute
-ECO_LIB_beam_mute :=
-
-ECO_LEVEL_session_report := $(TOP)_session
-ECO_BASE_session_report := $(ECO_LEVEL_beam_mute)
-ECO_CHAIN_session_report := beam_mute session_report
-ECO_LIB_session_report := eco/start.tcl eco/finish.tcl
-
-ECOS := beam_mute session_report
-
-.PHONY: $(foreach eco,$(ECOS),eco-final-$(eco))
-
-ECO := session_report
-ECO_SRC := build/eco/$(ECO)
-ECO_LEVEL := $(ECO_LEVEL_$(ECO))
-ECO_BUILD := build/$(ECO_LEVEL)
-RELEASE_TOP := $(ECO_BUILD)
-RELEASE_SIGNOFF := $(ECO_LEVEL)
-RELEASE_TOP_RTL := $(ECO_SRC)/rtl
+# ECOS
+# A metal-only ECO on the routed top is listed here by name, with the level
+# that it writes, the level whose final database it changes, the patches that
+# its sources take in order and its own scripts besides (section ECOS below).
+# Release 2.0 has none, and the top is handed off as built.
+ECOS :=
+RELEASE_TOP := build/$(TOP)
+RELEASE_SIGNOFF := $(TOP)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-PHONY_CHECKS := check check-function check-function-beam check-function-top check-function-eco check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
-.PHONY: $(PHONY_CHECKS) report-cells all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% eco-sources eco-synth eco-final FORCE
+PHONY_CHECKS := check check-function check-function-beam check-function-top check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
+.PHONY: $(PHONY_CHECKS) report-cells all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% eco-final FORCE
 
 all: place
 
@@ -441,13 +421,12 @@ clean-%:
 	rm -rf build/$*
 
 # ECOS
-# Each release after 1.1 changes the top by an ECO on the routed top of the
-# release before. The RTL and bench changes are patches, applied here in
-# order to a copy of the sources, so that the sources themselves keep
-# rebuilding release 1.1. The patched RTL is synthesized as the reference of
-# the ECO, and the ECO script brings the change into the routed database of
-# the level below and finishes it to fill.
-# The ECOs, their levels and patch chains are set at the head of this file.
+# An ECO changes a routed top without placing it again. Its RTL and bench
+# changes are patches, applied here in order to a copy of the sources, so
+# that the sources themselves keep rebuilding the release below. The patched
+# RTL is synthesized as the reference of the ECO, and the ECO script
+# (eco/NAME/eco.tcl, with eco/start.tcl and eco/finish.tcl) brings the change
+# into the routed database of the level below and finishes it to fill.
 TB_SOURCES := $(sort $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.v))
 
 define eco_rules
@@ -526,40 +505,32 @@ endef
 
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
 
-eco-sources: $(ECO_SRC)/sources.done
-eco-synth: $(ECO_BUILD)/1_synth.v
 eco-final: $(foreach eco,$(ECOS),eco-final-$(eco))
 
 # PROJECT CHECKS
 # Sign-off's function group on the sources of each level, in folders of their
-# own: the partition, and the released top (the last ECO's configuration).
-# Release 1.1's top configuration keeps its target for its release record;
-# its bench fails by finding V1, which only the ECO session_report mends.
-# Each bench build takes about 40 s (tb/README.rst), and the runs of a
+# own. Each bench build takes about 40 s (tb/README.rst), and the runs of a
 # configuration share its cores.
 FUNCTION_CORES := 12
 
-check-function: check-function-beam check-function-eco
+check-function: check-function-beam check-function-top
 
-check-function-beam: $(ECO_SRC)/sources.done
+check-function-beam:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/beam_function
 
 check-function-top:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/top_function
 
-check-function-eco: $(ECO_SRC)/sources.done
-	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/ci/eco_function
-
 check-unit:
 	tests/unit/run.sh
 
-check-reset-x: $(ECO_SRC)/sources.done
-	RTL_DIR=$(RELEASE_TOP_RTL) tools/run_reset_x.sh
+check-reset-x:
+	tools/run_reset_x.sh
 
 # MTBF
 # The constants come from the cell decks, the resolution times from the
 # routed chip at the slow corner.
-MTBF_INPUTS := build/$(PARTITION)/final.v $(call parasitics,$(PARTITION)) $(RELEASE_TOP)/final.v $(call parasitics,$(ECO_LEVEL))
+MTBF_INPUTS := build/$(PARTITION)/final.v $(call parasitics,$(PARTITION)) $(RELEASE_TOP)/final.v $(call parasitics,$(TOP))
 
 check-mtbf: $(MTBF_INPUTS)
 	python3 scripts/mtbf/measure.py
@@ -571,13 +542,13 @@ check-mtbf: $(MTBF_INPUTS)
 	python3 scripts/mtbf/table.py build/mtbf/constants.json build/mtbf/resolution_slow.csv
 
 # Equivalence of each level's final netlist with its RTL
-check-eq: build/$(PARTITION)/final.v $(RELEASE_TOP)/final.v $(ECO_SRC)/sources.done
+check-eq: build/$(PARTITION)/final.v $(RELEASE_TOP)/final.v
 	LEVELS=$(PARTITION) tools/run_equivalence.sh
-	LEVELS=$(TOP) NETLIST=$(RELEASE_TOP)/final.v RTL_DIR=$(RELEASE_TOP_RTL) tools/run_equivalence.sh
+	LEVELS=$(TOP) NETLIST=$(RELEASE_TOP)/final.v tools/run_equivalence.sh
 
 # Scan shift through every chain of the final netlists, both levels
 check-scan: build/$(PARTITION)/final.v $(RELEASE_TOP)/final.v
-	TOP_NETLIST=$(RELEASE_TOP)/final.v TOP_CTS_LOG=$(RELEASE_TOP)/eco.log tools/run_scan_shift.sh
+	TOP_NETLIST=$(RELEASE_TOP)/final.v TOP_CTS_LOG=$(RELEASE_TOP)/5_cts.log tools/run_scan_shift.sh
 
 # GRAY BUSES
 # Every Gray pointer bus of the four partition instances, timed on the flat
@@ -643,23 +614,17 @@ report-cells: $(foreach level,$(LEVELS),$(foreach stage,$(CELL_STAGES),build/$(l
 # SIGN-OFF
 # Every level from this checkout to GDS, the whole sign-off of each level in
 # turn at the release bars (nothing may be open), the hand-off views and their
-# manifests, and the project's own checks
-# on the same databases. The LEF and Liberty views are written before
-# sign-off, whose rebuilt check holds the committed ones to them. Outside CI.
-# The top is signed off as the ECO of release 1.3, whose configuration holds
-# it to release 1.2's routed top; the runs of releases 1.1 and 1.2 stand in
-# their release records. The partition's bench runs it inside the released
-# top's RTL, so the patched sources come first.
-signoff: eco-sources beam-final beam-gds top-final top-gds eco-final handoff-views $(call parasitics,$(PARTITION))
+# manifests, and the project's own checks on the same databases. The LEF and
+# Liberty views are written before sign-off, whose rebuilt check holds the
+# committed ones to them. Outside CI.
+signoff: beam-final beam-gds top-final top-gds handoff-views $(call parasitics,$(PARTITION)) $(call parasitics,$(TOP))
 	signoff run signoff/$(PARTITION).toml --release -j 8
-	signoff run signoff/$(ECO_LEVEL).toml --release -j 8
+	signoff run signoff/$(TOP).toml --release -j 8
 	$(MAKE) handoff
 	@scripts/check_all.sh check-route check-eq check-scan check-gray check-flat check-utilization check-reset-x check-mtbf check-unit check-handoff
 
 # The test command of the README: every check, with a closing count.
-# The patched sources are made once ahead, since three of the targets
-# read them.
-check: eco-sources
-	@scripts/check_all.sh check-function-beam check-function-eco check-unit check-reset-x ci-flow
+check:
+	@scripts/check_all.sh check-function-beam check-function-top check-unit check-reset-x ci-flow
 
 include flow/handoff.mk

@@ -110,8 +110,8 @@
       "+test=workload",
       "+test=adapt",
       "+test=resets",
-      "+test=handshake",
-      "+test=enable",
+      "+test=handshake +mute",
+      "+test=enable +mute",
       "+test=lanes",
       "+test=pages",
       "+test=realign",

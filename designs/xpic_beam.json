@@ -50,17 +50,17 @@
   "bench": {
     "top": "xpic_tb",
     "files": [
-      "build/eco/session_report/rtl/top/xpic_reg_port_cfg.sv",
-      "build/eco/session_report/rtl/top/xpic_reg_port_core.sv",
-      "build/eco/session_report/rtl/top/xpic_reg_port.sv",
-      "build/eco/session_report/rtl/top/xpic_top_regs.sv",
-      "build/eco/session_report/rtl/top/xpic_dwell_sched.sv",
-      "build/eco/session_report/rtl/top/xpic_deskew_ctrl.sv",
-      "build/eco/session_report/rtl/top/xpic_weight_store.sv",
-      "build/eco/session_report/rtl/top/xpic_tx_input.sv",
-      "build/eco/session_report/rtl/top/xpic_cobeam.sv",
-      "build/eco/session_report/rtl/top/xpic_dac_out.sv",
-      "build/eco/session_report/rtl/top/xpic_top.sv",
+      "rtl/top/xpic_reg_port_cfg.sv",
+      "rtl/top/xpic_reg_port_core.sv",
+      "rtl/top/xpic_reg_port.sv",
+      "rtl/top/xpic_top_regs.sv",
+      "rtl/top/xpic_dwell_sched.sv",
+      "rtl/top/xpic_deskew_ctrl.sv",
+      "rtl/top/xpic_weight_store.sv",
+      "rtl/top/xpic_tx_input.sv",
+      "rtl/top/xpic_cobeam.sv",
+      "rtl/top/xpic_dac_out.sv",
+      "rtl/top/xpic_top.sv",
       "tb/xpic_model_pkg.sv",
       "tb/xpic_tb.sv"
     ],

@@ -125,3 +125,73 @@ extra_rules = true
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Broken copies of the RTL that the bench must catch: the beam mute's capture
+# stage, masks, resets and read-back, and the scheduler without the dwell
+# report at a new session (finding V1).
+
+[[fault]]
+name = "capture_next_transfer"
+patch = "tests/cases/mute_faults/capture_next_transfer.patch"
+fails = "bench"
+
+[[fault]]
+name = "capture_previous_transfer"
+patch = "tests/cases/mute_faults/capture_previous_transfer.patch"
+fails = "bench"
+
+[[fault]]
+name = "capture_stage10"
+patch = "tests/cases/mute_faults/capture_stage10.patch"
+fails = "bench"
+
+[[fault]]
+name = "capture_stage8"
+patch = "tests/cases/mute_faults/capture_stage8.patch"
+fails = "bench"
+
+[[fault]]
+name = "cfg_reset_clears_mute"
+patch = "tests/cases/mute_faults/cfg_reset_clears_mute.patch"
+fails = "bench"
+
+[[fault]]
+name = "first_transfer_unmuted"
+patch = "tests/cases/mute_faults/first_transfer_unmuted.patch"
+fails = "bench"
+
+[[fault]]
+name = "lms_stopped_by_mute"
+patch = "tests/cases/mute_faults/lms_stopped_by_mute.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_core_reset_mute"
+patch = "tests/cases/mute_faults/no_core_reset_mute.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_neighbour_mask"
+patch = "tests/cases/mute_faults/no_neighbour_mask.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_readback_mute"
+patch = "tests/cases/mute_faults/no_readback_mute.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_weight_mask"
+patch = "tests/cases/mute_faults/no_weight_mask.patch"
+fails = "bench"
+
+[[fault]]
+name = "replay_dropped"
+patch = "tests/cases/mute_faults/replay_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_session_report"
+patch = "tests/cases/session_faults/no_session_report.patch"
+fails = "bench"

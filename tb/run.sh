@@ -4,7 +4,8 @@ set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${TB_BUILD:-$ROOT/build/tb}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-RUNS="workload adapt resets handshake enable lanes pages realign collide elastic_reset_sweep cfg_reset_sweep all_resets"
+# a run named test,mute adds the beam mute sequences after its own test
+RUNS="workload adapt resets handshake,mute enable,mute lanes pages realign collide elastic_reset_sweep cfg_reset_sweep all_resets"
 cd "$ROOT" || exit 1
 
 # start state of every register, memory and unset bench variable
@@ -42,9 +43,12 @@ status=0
 total_start=$(date +%s.%N)
 for run in $RUNS; do
   start=$(date +%s.%N)
+  test=${run%%,*}
+  options=+test=$test
+  case $run in *,mute) options="$options +mute" ;; esac
   run_start=$START
-  [ "$run" = all_resets ] && run_start=$RANDOM_START
-  "$BUILD/obj/xpic_tb" +test=$run $run_start +period_ns=6.45 > "$BUILD/$run.log" 2> "$BUILD/$run.err"
+  [ "$test" = all_resets ] && run_start=$RANDOM_START
+  "$BUILD/obj/xpic_tb" $options $run_start +period_ns=6.45 > "$BUILD/$run.log" 2> "$BUILD/$run.err"
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' "$BUILD/$run.log" | tail -n 1)
   if [ "$verdict" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error' "$BUILD/$run.log" "$BUILD/$run.err"; then

@@ -127,7 +127,8 @@ package xpic_model_pkg;
 
   // CO-BEAM CANCELLER AND DAC STAGE
 
-  function automatic logic [191:0] cobeam(logic [191:0] u, line_t weights);
+  // A muted beam sends nothing and leaks nothing into its neighbours
+  function automatic logic [191:0] cobeam(logic [191:0] u, line_t weights, logic [3:0] mute = 4'b0000);
     /*verilator no_inline_task*/
     logic [191:0] dac;
     cplx_t own;
@@ -138,12 +139,15 @@ package xpic_model_pkg;
     longint y_i;
     longint y_q;
     for (int b = 0; b < BEAMS; b++)
+      if (mute[b])
+        u[b*48 +: 48] = '0;
+    for (int b = 0; b < BEAMS; b++)
       for (int p = 0; p < 2; p++) begin
         own = u[(2*b+p)*24 +: 24];
         left = u[(2*((b+BEAMS-1)%BEAMS)+p)*24 +: 24];
         right = u[(2*((b+1)%BEAMS)+p)*24 +: 24];
-        w_left = weight(weights, b, p, 0);
-        w_right = weight(weights, b, p, 1);
+        w_left = mute[b] ? '0 : weight(weights, b, p, 0);
+        w_right = mute[b] ? '0 : weight(weights, b, p, 1);
         y_i = 2048*re(own) - (re(w_left)*re(left) - im(w_left)*im(left))
                            - (re(w_right)*re(right) - im(w_right)*im(right));
         y_q = 2048*im(own) - (re(w_left)*im(left) + im(w_left)*re(left))

@@ -11,6 +11,10 @@ module xpic_model_test;
     end
   endtask
 
+  function automatic int dac_nonzero(logic [191:0] dac);
+    return dac != '0;
+  endfunction
+
   initial begin
     line_t line;
     line_t stepped;
@@ -70,6 +74,23 @@ module xpic_model_test;
     // beam 0 Y minus 0.5j * beam 1 Y (111 - 2j): 11 - 1j - (1 + 55.5j), rounded up at the half
     expect_equal("cobeam beam 0 Y I", re(dac[(1)*24 +: 24]), 10);
     expect_equal("cobeam beam 0 Y Q", im(dac[(1)*24 +: 24]), round_shift(-2048 - 2048*55 - 1024, 11));
+
+    // BEAM MUTE
+    dac = cobeam(beams, weights, 4'b0001);
+    expect_equal("muted beam 0 X I", re(dac[0 +: 24]), 0);
+    expect_equal("muted beam 0 Y Q", im(dac[24 +: 24]), 0);
+    // beam 1 X without the term from beam 0: 101 - 2j
+    expect_equal("beam 1 X I, beam 0 muted", re(dac[(2)*24 +: 24]), 101);
+    expect_equal("beam 1 X Q, beam 0 muted", im(dac[(2)*24 +: 24]), -2);
+    dac = cobeam(beams, weights, 4'b0010);
+    expect_equal("muted beam 1 X I", re(dac[(2)*24 +: 24]), 0);
+    expect_equal("muted beam 1 Y I", re(dac[(3)*24 +: 24]), 0);
+    // beam 0 Y without the term from beam 1: 11 - 1j
+    expect_equal("beam 0 Y I, beam 1 muted", re(dac[(1)*24 +: 24]), 11);
+    expect_equal("beam 0 Y Q, beam 1 muted", im(dac[(1)*24 +: 24]), -1);
+    expect_equal("beam 2 X I, beam 1 muted", re(dac[(4)*24 +: 24]), 201);
+    expect_equal("all beams muted", dac_nonzero(cobeam(beams, weights, 4'b1111)), 0);
+    expect_equal("mute clear", cobeam(beams, weights, 4'b0000) == cobeam(beams, weights), 1);
 
     // PILOT: first steps of frame 0 worked by hand
     signs = pilot(16'h0000);

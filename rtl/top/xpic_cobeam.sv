@@ -6,6 +6,7 @@ module xpic_cobeam (
 
   input  logic         in_valid,       // sample at the partition input pins
   input  logic         in_bank,
+  input  logic [3:0]   mute,           // CTRL, beam b at bit b
   input  logic [191:0] beam_data,      // partition outputs, beam b at [48b +: 48]
 
   input  logic         wl_valid,
@@ -37,6 +38,21 @@ module xpic_cobeam (
 
   assign sum_x_valid = stage[13];
   assign sum_y_valid = stage[15];
+
+  // TRANSFER MUTE
+  // Taken once for each transfer, one cycle before its X half is loaded, so
+  // that both halves and both neighbours' sums see the same value. A muted
+  // beam enters with a zero sample and zero weights, and its sum is then the
+  // rounding offset alone, which the DAC stage turns into zero.
+  logic [3:0] muted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      muted <= '0;
+    end else if (stage[9]) begin
+      muted <= mute;
+    end
+  end
 
   // WEIGHT BANKS
   // The line puts weight (2b+p)*2+s at bit 24 times that index, so the packed
@@ -92,9 +108,17 @@ module xpic_cobeam (
       weight <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        sample[b] <= pick_x ? beam_data[48*b +: 24] : beam_data[48*b+24 +: 24];
+        if (muted[b]) begin
+          sample[b] <= '0;
+        end else begin
+          sample[b] <= pick_x ? beam_data[48*b +: 24] : beam_data[48*b+24 +: 24];
+        end
         for (int s = 0; s < 2; s++) begin
-          weight[2*b+s] <= weights[pick_bank][b][pick_y][s][pick_q];
+          if (muted[b]) begin
+            weight[2*b+s] <= '0;
+          end else begin
+            weight[2*b+s] <= weights[pick_bank][b][pick_y][s][pick_q];
+          end
         end
       end
     end

@@ -76,6 +76,7 @@ module xpic_top (
   logic         ctrl_enable;
   logic         ctrl_lms_enable;
   logic         ctrl_start_page;
+  logic [3:0]   ctrl_mute;
   logic [15:0]  start_frame;
   logic [15:0]  round_trip;
   logic         page_switch_write;
@@ -146,6 +147,7 @@ module xpic_top (
     .ctrl_enable       (ctrl_enable),
     .ctrl_lms_enable   (ctrl_lms_enable),
     .ctrl_start_page   (ctrl_start_page),
+    .ctrl_mute         (ctrl_mute),
     .start_frame       (start_frame),
     .round_trip        (round_trip),
     .page_switch_write (page_switch_write),
@@ -513,6 +515,7 @@ module xpic_top (
     .scan_en     (scan_en),
     .in_valid    (beam_in_valid),
     .in_bank     (beam_in_bank),
+    .mute        (ctrl_mute),
     .beam_data   (beam_out_data),
     .wl_valid    (wl_valid),
     .wl_bank     (wl_bank),

@@ -13,6 +13,7 @@ module xpic_top_regs (
   output logic         ctrl_enable,
   output logic         ctrl_lms_enable,
   output logic         ctrl_start_page,
+  output logic [3:0]   ctrl_mute,          // beam b at bit b
   output logic [15:0]  start_frame,
   output logic [15:0]  round_trip,
   output logic         page_switch_write,
@@ -106,6 +107,7 @@ module xpic_top_regs (
       ctrl_enable       <= 1'b0;
       ctrl_lms_enable   <= 1'b0;
       ctrl_start_page   <= 1'b0;
+      ctrl_mute         <= '0;
       start_frame       <= '0;
       round_trip        <= ROUND_TRIP_RESET;
       page_switch_write <= 1'b0;
@@ -118,6 +120,7 @@ module xpic_top_regs (
             ctrl_enable     <= access_wdata[0];
             ctrl_lms_enable <= access_wdata[1];
             ctrl_start_page <= access_wdata[2];
+            ctrl_mute       <= access_wdata[7:4];
           end
           8'h02: begin
             start_frame <= access_wdata[15:0];
@@ -151,7 +154,7 @@ module xpic_top_regs (
   always_comb begin
     case (access_addr[7:0])
       8'h00:   top_read = ID_VALUE;
-      8'h01:   top_read = {29'd0, ctrl_start_page, ctrl_lms_enable, ctrl_enable};
+      8'h01:   top_read = {24'd0, ctrl_mute, 1'b0, ctrl_start_page, ctrl_lms_enable, ctrl_enable};
       8'h02:   top_read = {16'd0, start_frame};
       8'h03:   top_read = {16'd0, round_trip};
       8'h04:   top_read = {15'd0, switch_busy, switch_frame};

@@ -1,146 +1,0 @@
-{
-  "top": "xpic_top",
-  "files": [
-    "build/eco/beam_mute/rtl/common/xpic_sync.sv",
-    "build/eco/beam_mute/rtl/common/xpic_reset_sync.sv",
-    "build/eco/beam_mute/rtl/common/xpic_core_reset.sv",
-    "build/eco/beam_mute/rtl/common/xpic_clock_gate.sv",
-    "build/eco/beam_mute/rtl/common/xpic_sram_256x32.sv",
-    "build/eco/beam_mute/rtl/common/xpic_sram_256x64.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_lane_capture.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_elastic.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_deskew_buf.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_lane.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_cmult.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_fir_bank.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_fir.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_pilot_gen.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_pilot_window.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_correlator.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_lms.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_tap_store.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_beam_regs.sv",
-    "build/eco/beam_mute/rtl/beam/xpic_beam.sv",
-    "build/eco/beam_mute/rtl/top/xpic_reg_port_cfg.sv",
-    "build/eco/beam_mute/rtl/top/xpic_reg_port_core.sv",
-    "build/eco/beam_mute/rtl/top/xpic_reg_port.sv",
-    "build/eco/beam_mute/rtl/top/xpic_top_regs.sv",
-    "build/eco/beam_mute/rtl/top/xpic_dwell_sched.sv",
-    "build/eco/beam_mute/rtl/top/xpic_deskew_ctrl.sv",
-    "build/eco/beam_mute/rtl/top/xpic_weight_store.sv",
-    "build/eco/beam_mute/rtl/top/xpic_tx_input.sv",
-    "build/eco/beam_mute/rtl/top/xpic_cobeam.sv",
-    "build/eco/beam_mute/rtl/top/xpic_dac_out.sv",
-    "build/eco/beam_mute/rtl/top/xpic_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 6.45,
-      "target_ns": 6.45
-    },
-    {
-      "port": "fb_clk0",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "fb_clk1",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "fb_clk2",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "fb_clk3",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "fb_rst_n0",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "fb_rst_n1",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "fb_rst_n2",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "fb_rst_n3",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "xpic_tb",
-    "files": [
-      "build/eco/beam_mute/tb/xpic_model_pkg.sv",
-      "build/eco/beam_mute/tb/xpic_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "plusargs": [
-      "+test=workload",
-      "+test=adapt",
-      "+test=resets",
-      "+test=handshake +mute",
-      "+test=enable +mute",
-      "+test=lanes",
-      "+test=pages",
-      "+test=realign",
-      "+test=collide",
-      "+test=elastic_reset_sweep",
-      "+test=cfg_reset_sweep",
-      "+test=all_resets"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/beam_mute/tb/xpic_model_pkg.sv",
-  "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "xpic_beam"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/xpic_top_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "core_area_um2",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,211 +1,0 @@
-include = "signoff/xpic_top.limits.toml"
-design = "eco/beam_mute/design.json"
-
-# The synthesized patched RTL is the reference of the ECO'd netlist.
-[files]
-synth = "build/xpic_top_mute/1_synth.v"
-def = "build/xpic_top_mute/final.def"
-gds = "build/xpic_top_mute/final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/xpic_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xpic_top_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "xpic_beam"
-lef = "build/xpic_beam/final_views/xpic_beam.lef"
-gds = "build/xpic_beam/final.gds"
-lib = { slow_1p08V_125C = "build/xpic_beam/final_views/xpic_beam_slow.lib", typ_1p20V_25C = "build/xpic_beam/final_views/xpic_beam_typ.lib", fast_1p32V_m40C = "build/xpic_beam/final_views/xpic_beam_fast.lib" }
-
-# PORT BUDGETS
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "tx_ready"
-modes = ["func"]
-output_ns = [0.0, 2.6]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's own chains are swapped in and stitched after the floorplan"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "core reset port, synchronized on assertion and release"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-modes = ["func"]
-reason = "register port reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["fb_rst_n0", "fb_rst_n1", "fb_rst_n2", "fb_rst_n3"]
-modes = ["func"]
-reason = "lane reset ports run straight to the partitions, which synchronize them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_reg_port*request_toggle"]
-reason = "register request toggle, cfg_clk to core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_reg_port*acknowledge_toggle"]
-reason = "register acknowledge toggle, core_clk to cfg_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_core_reset*reset_q"]
-reason = "core reset state, core_clk to cfg_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_cfg_reset*stage_2"]
-reason = "configuration reset state, cfg_clk to core_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*u_reg_port*hold_we", "*u_reg_port*hold_addr", "*u_reg_port*hold_wdata"]
-reason = "request held stable while the request toggle crosses"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*u_reg_port*response_data"]
-reason = "read data held stable while the acknowledge toggle crosses"
-
-# FROZEN LAYOUT
-# Release 1.1's routed top as make rebuilds it. Excepted are the cells that
-# the change adds to the clock tree: the eight new flip-flops and the five leaf
-# buffers that clock them, each driven from the parent net of the nearest
-# register leaf, since every leaf near them already has eight loads.
-[frozen]
-start = "build/xpic_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_top_regs.ctrl_mute*", "u_cobeam.muted*", "clkbuf_eco_mute*"]
-reason = "u_top_regs.ctrl_mute* are the four CTRL.mute bits and u_cobeam.muted* their per-transfer copies, which the change adds as new sinks of the clock tree; clkbuf_eco_mute* are the five new leaf buffers that clock them (one for the CTRL bits, one for each beam's copy)"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 1000
-
-# HAND-OFF VIEWS
-# Written by make handoff from the signed-off database.
-[[rebuilt]]
-committed = "views/xpic_top/*.lef"
-built = "build/handoff/xpic_top/*.lef"
-
-[[rebuilt]]
-committed = "views/xpic_top/*.lib"
-built = "build/handoff/xpic_top/*.lib"
-
-# DECKS
-# The kit's extra rules run on every sign-off, the release included.
-[decks]
-extra_rules = true
-
-# POWER
-[power]
-workload = "test=workload"
-
-# FAULTS
-# Broken copies of the patched RTL that the mute sequences must catch. The
-# patches name files of the patched copy, so they are applied inside it.
-
-[[fault]]
-name = "capture_stage8"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_stage8.patch"
-fails = "bench"
-
-[[fault]]
-name = "capture_stage10"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_stage10.patch"
-fails = "bench"
-
-[[fault]]
-name = "capture_previous_transfer"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_previous_transfer.patch"
-fails = "bench"
-
-[[fault]]
-name = "capture_next_transfer"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/capture_next_transfer.patch"
-fails = "bench"
-
-[[fault]]
-name = "no_weight_mask"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_weight_mask.patch"
-fails = "bench"
-
-[[fault]]
-name = "no_neighbour_mask"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_neighbour_mask.patch"
-fails = "bench"
-
-[[fault]]
-name = "no_core_reset_mute"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_core_reset_mute.patch"
-fails = "bench"
-
-[[fault]]
-name = "cfg_reset_clears_mute"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/cfg_reset_clears_mute.patch"
-fails = "bench"
-
-[[fault]]
-name = "no_readback_mute"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/no_readback_mute.patch"
-fails = "bench"
-
-[[fault]]
-name = "first_transfer_unmuted"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/first_transfer_unmuted.patch"
-fails = "bench"
-
-[[fault]]
-name = "replay_dropped"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/replay_dropped.patch"
-fails = "bench"
-
-[[fault]]
-name = "lms_stopped_by_mute"
-build = "make -s eco-sources && patch -s -p1 -d build/eco/beam_mute < tests/cases/mute_faults/lms_stopped_by_mute.patch"
-fails = "bench"
