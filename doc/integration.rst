@@ -8,9 +8,10 @@ the band above them. The chip sees the partitions only through the top, so they
 appear here only where they set something at the top's boundary.
 
 Every figure names the file it was read from. "Current build" means the
-databases of commit 6e38577 in build/, and the sign-off figures come from the
-whole sign-off run of each level on them (runs/closure_1.rst), in
-build/signoff/xpic_beam/report.json and build/signoff/xpic_top/report.json.
+databases of commit 6e38577, from before the respin of release 2.0, and the
+sign-off figures come from the whole sign-off run of each level on them
+(runs/closure_1.rst), in build/signoff/xpic_beam/report.json and
+build/signoff/xpic_top/report.json.
 
 Hand-off views
 --------------
@@ -580,12 +581,12 @@ that the core made before a core reset may still be acknowledged up to 4
 Beam mute and the LMS
 ---------------------
 
-``CTRL.mute[b]`` (release 1.2, doc/interface.rst) zeroes beam b at the DAC
-outputs and takes it out of its neighbours' co-beam sums. The partition is not
-told, so its LMS goes on correlating lane b's returned samples against the
-pilot. While beam b does not transmit, those samples carry no pilot, and the
-sign-error update with the co-polar target would walk the main taps away from
-the channel. The host must therefore:
+``CTRL.mute[b]`` (interface description, section Beam mute) zeroes beam b at
+the DAC outputs and takes it out of its neighbours' co-beam sums. The
+partition is not told, so its LMS goes on correlating lane b's returned
+samples against the pilot. While beam b does not transmit, those samples carry
+no pilot, and the sign-error update with the co-polar target would walk the
+main taps away from the channel. The host must therefore:
 
 - clear ``lms_enable`` in beam b's ``BEAM_CTRL`` before it sets ``mute[b]``;
 - after it clears ``mute[b]``, read ``TX_FRAME`` (value F) once ``reg_ack`` of
@@ -607,21 +608,12 @@ A new session without a core reset
 ----------------------------------
 
 The partitions keep the last dwell report across a disable of transmit, and
-only a core reset clears it. In releases 1.1 and 1.2 a returning frame whose
-number equals that report's frame is used in the hold-off of the next
-session, although the specification allows no window there (finding V1 of
-doc/design_review.rst). Release 1.3 mends this in the top: when
-``CTRL.enable`` rises, the dwell scheduler sends every partition a report
-that allows no window, which replaces the kept one. A host of release 1.3
-needs no step of its own.
-
-A host of a release 1.1 or 1.2 top avoids the case in either of two ways:
-
-- give the new session a ``START_FRAME`` at least ``ROUND_TRIP`` frames away,
-  modulo 2^16, from every frame of the last session that was in flight at the
-  disable, so that no returning frame number repeats within the hold-off;
-- or pulse ``core_rst_n`` between the sessions, which clears the kept report
-  and restarts the hold-off.
+only a core reset clears it. When ``CTRL.enable`` rises, the dwell scheduler
+sends every partition a report that allows no window, which replaces the kept
+one (specification, section Feedback pointer and d(F)). A returning frame of
+the last session is therefore never used in the new session's hold-off, even
+where its number repeats, and the host needs no step of its own between
+sessions.
 
 Scan
 ----
@@ -657,17 +649,13 @@ synchronizers, and ``scan_en`` with ``test_mode`` forces the clock gates open.
      - ``cfg_clk``
      - 93
 
-The partition's lengths come from its scan stitching
-(build/xpic_beam/5_cts.log). The top's come from the ECO of release 1.2
-(build/xpic_top_mute/eco.log), which put the four ``CTRL.mute`` flip-flops
-into chain 24 as a group, and each beam's per-transfer copy into the nearest
-link of chain 25 or 26. The ECO of release 1.3 adds no flip-flop, and its log
-(build/xpic_top_session/eco.log) gives the same lengths. The chains hold 19,575 flip-flops, and the longest
-takes 830 shift cycles, 33.2 us at 40 ns. The
-project's scan shift check passes all 29 chains with these lengths on the
-partition's and the ECO'd top's netlists (make check-scan, runs/eco_mute_1.rst). Only the shift is
-constrained. No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is
-timed.
+Each level's lengths come from its scan stitching (build/xpic_beam/5_cts.log
+and build/xpic_top/5_cts.log). The table gives release 1.3's lengths, which
+hold 19,575 flip-flops in all, and its longest chain takes 830 shift cycles,
+33.2 us at 40 ns. The project's scan shift check (make check-scan) passed all
+29 chains with these lengths in release 1.3's release run
+(runs/release_1_3.rst). Only the shift is constrained. No capture mode with
+``test_mode`` at 1 and ``scan_en`` at 0 is timed.
 
 Keep-outs and routing layers
 ----------------------------

@@ -278,6 +278,12 @@ A register bus request waits in the partition while the tap store is busy, so
 ``rb_ack`` may come any number of cycles after ``rb_req``. The top sends one
 request at a time.
 
+The partition keeps the last dwell report until the next one or a core reset.
+One cycle after ``CTRL.enable`` rises, the top sends a session report: a
+``dw_fb_valid`` pulse with ``dw_fb_use`` low and ``dw_fb_frame`` and
+``dw_fb_dwell`` as in the last report. It replaces the report kept from the
+last session, so no window of the new session's hold-off is used.
+
 Register map
 ------------
 
@@ -319,7 +325,7 @@ Top registers
      - RW
      - 0
      - 0 ``enable``; 1 ``lms_enable``; 2 ``start_page``; 7:4 ``mute``, beam b
-       at bit 4 + b (release 1.2)
+       at bit 4 + b
    * - 0x0002
      - ``START_FRAME``
      - RW
@@ -364,8 +370,7 @@ Beam mute
 While ``CTRL.mute[b]`` is 1, beam b's words on ``dac_data`` (bits ``48b`` to
 ``48b + 47``) are zero and the neighbour beams ``b - 1`` and ``b + 1`` (modulo 4)
 leave as if beam b's samples were zero. ``dac_valid`` and the other beams'
-timing do not change. Release 1.1 reads 0 in bits 7:4 and ignores writes to
-them.
+timing do not change.
 
 A transfer takes ``mute`` as ``CTRL`` holds it 9 cycles after the transfer, for
 its X and Y halves and for both neighbours' sums. For a write that the core

@@ -175,8 +175,8 @@ the first two cycles of its slot and polarization Y in the last two.
 Beam mute
 ~~~~~~~~~
 
-From release 1.2, ``CTRL.mute`` (bits 7:4, beam ``b`` at bit ``4 + b``) stops a
-beam's transmission without changing the timing of the others. While
+``CTRL.mute`` (bits 7:4, beam ``b`` at bit ``4 + b``) stops a beam's
+transmission without changing the timing of the others. While
 ``mute[b]`` is set, every transfer of beam ``b`` leaves on ``dac_data`` as zero,
 both polarizations, I and Q, and beam ``b`` is left out of its two neighbours'
 co-beam sums, because a beam that does not transmit leaks nothing into them:
@@ -346,6 +346,13 @@ was active when frame F was sent, to the partitions.
   where possible) and then reports ``dw_fb_valid`` with ``dw_fb_frame`` = F and
   ``dw_fb_dwell`` = d(F). If F is behind FPF, the window is reported with
   ``dw_fb_use`` low.
+- A partition keeps the last report that it received until the next one,
+  also while transmit is disabled, and only a core reset clears it. One cycle
+  after ``CTRL.enable`` rises, the pointer therefore sends every partition a
+  report with ``dw_fb_use`` low that repeats the frame and dwell of its last
+  report (the session report). It replaces the report kept from the last
+  session, so no window of the new session's hold-off can match a report
+  that allows its use.
 - Whenever the age of FPF (TFN - FPF modulo 2^16) exceeds ``ROUND_TRIP``, the
   pointer advances by itself, even with no feedback. An outage of any length
   therefore leaves FPF within the round trip of TFN, and frame numbers never
@@ -749,17 +756,17 @@ Utilization is cell area (scan, tree and repair buffers included, fill
 excluded) plus SRAM area, over core area, measured on the routed database of
 each level. The top's core is taken without the partitions and channels.
 
-The outline of release 1.1 is that of release 1.0. The partition's routed
-cells take 498,216 um2 as before, which with the SRAMs' 192,158 um2 fill its
-core of 1,044,986 um2 to 66.1%, so the partition cannot shrink at 66%. The die
-width is set by the partitions (4 x 814.56 um plus five channels and margins)
-and its height by the 2:1 ratio, so the die cannot shrink either. Narrowing
-the partition by two sites (0.96 um) would need one more row to keep its
-core, and would take 3.84 um off the die's width, 1.92 um off its height and
-5.70 um off the band. The band would lose about 20,000 um2, and the top, whose
-cells now take 461,699 um2 with 142,669 um2 of SRAMs in 906,523 um2 (66.7%),
-would rise to 68.2%. The top's recovered 9,426 um2 is therefore left as room
-in the band.
+The outline of release 1.1 is that of release 1.0. In release 1.1 the
+partition's routed cells take 498,216 um2 as before, which with the SRAMs'
+192,158 um2 fill its core of 1,044,986 um2 to 66.1%, so the partition cannot
+shrink at 66%. The die width is set by the partitions (4 x 814.56 um plus five
+channels and margins) and its height by the 2:1 ratio, so the die cannot
+shrink either. Narrowing the partition by two sites (0.96 um) would need one
+more row to keep its core, and would take 3.84 um off the die's width, 1.92 um
+off its height and 5.70 um off the band. The band would lose about 20,000 um2,
+and the top, whose cells take 461,699 um2 with 142,669 um2 of SRAMs in
+906,523 um2 (66.7%), would rise to 68.2%. The top's recovered 9,426 um2 is
+therefore left as room in the band.
 
 Partition
 ~~~~~~~~~

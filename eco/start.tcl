@@ -1,9 +1,7 @@
 # Start of an ECO on a routed top: the level below is read with its sign-off
 # parasitics and timed, its cells are recorded, and the helpers that the
 # ECO's edits use are defined. Sourced by eco/NAME/eco.tcl, which sets
-# eco_name, makes its edits and then sources eco/finish.tcl. The script of
-# ECO beam_mute (release 1.2) holds the same steps in one file and stays as
-# released, since a change to it would redo release 1.2's top.
+# eco_name, makes its edits and then sources eco/finish.tcl.
 source $::env(CFG)
 source $::env(ROUTE_CFG)
 source flow/timing.tcl
