@@ -107,7 +107,7 @@ build/%/3_pdn.odb: build/%/3_pdn.stamp
 	@touch build/$*/3_pdn.odb build/$*/3_pdn.def
 
 # 4 PLACEMENT
-build/%/4_place.stamp: flow/place.tcl flow/$$*.cfg.tcl $$(call sdc,$$*) build/%/3_pdn.odb FORCE
+build/%/4_place.stamp: flow/place.tcl flow/spares.tcl flow/$$*.cfg.tcl $$(call sdc,$$*) build/%/3_pdn.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL) $(call libs,$*))
 
 build/%/4_place.odb: build/%/4_place.stamp
@@ -164,10 +164,24 @@ abstract: $(VIEW_LEF) $(VIEW_LIBS)
 CHECK_LEFS_xpic_beam := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 CHECK_LEFS_xpic_top := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(FINAL_VIEW_LEF)
 
+# Each level's placed layout is checked as it stands, and then once more with
+# its last spare island taken out, where the check must fail.
 check-floorplan: build/$(PARTITION)/4_place.def build/$(TOP)/4_place.def $(FINAL_VIEW_LEF)
 	@status=0; \
 	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py --def build/$(level)/4_place.def \
 	  --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) || status=1; ) \
+	$(foreach level,$(LEVELS),island=$$(grep -o -E '^ +- spare_[0-9]+_' build/$(level)/4_place.def | sort -u | tail -1 | tr -d ' -'); \
+	  test -n "$$island" || { echo "FAIL $(level): no spare island to take out"; status=1; }; \
+	  mkdir -p build/check; grep -v -E "^ +- $${island}" build/$(level)/4_place.def > build/check/$(level)_without_island.def; \
+	  if python3 scripts/check_floorplan.py --def build/check/$(level)_without_island.def \
+	    --cfg flow/$(level).cfg.tcl --limits signoff/$(level).limits.toml $(addprefix --lef ,$(CHECK_LEFS_$(level))) \
+	    > build/check/$(level)_without_island.log; then \
+	    echo "FAIL $(level): the check passes without island $${island%_}"; status=1; \
+	  elif grep -q -E '^FAIL [a-z_]+ spare cells' build/check/$(level)_without_island.log; then \
+	    echo "PASS $(level): without island $${island%_} the check fails: $$(grep -E '^FAIL [a-z_]+ spare cells' build/check/$(level)_without_island.log)"; \
+	  else \
+	    echo "FAIL $(level): without island $${island%_} the check fails elsewhere"; cat build/check/$(level)_without_island.log; status=1; \
+	  fi; ) \
 	exit $$status
 
 # Utilization by the specification's definition, keep-outs, pins, layers and

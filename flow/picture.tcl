@@ -9,6 +9,32 @@ if { [info exists ::env(PIXELS)] } {
   set pixels $::env(PIXELS)
 }
 set block [ord::get_db_block]
+
+# SPARE ISLANDS
+# Each island is marked by a filled box on TopMetal2 over its cells, 10 um
+# wider on every side. The box exists in this session only.
+set dbu [$block getDbUnitsPerMicron]
+set marker_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set islands [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^(spare_[0-9]+)_} [$inst getName] -> island] } { continue }
+  set box [$inst getBBox]
+  set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if { [dict exists $islands $island] } {
+    lassign [dict get $islands $island] x1 y1 x2 y2
+    set outline [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+  dict set islands $island $outline
+}
+set margin [expr {round(10 * $dbu)}]
+dict for { island outline } $islands {
+  lassign $outline x1 y1 x2 y2
+  odb::dbObstruction_create $block $marker_layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+    [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+}
+puts "[dict size $islands] spare islands marked"
+
 set die [$block getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
 save_image -resolution [expr {$longer / double($pixels)}] $::env(IMAGE)

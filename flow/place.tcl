@@ -12,6 +12,9 @@ foreach { layer adjustment } $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # PLACEMENT REGIONS
 # Each region: name, patterns of register names, box in um. Gates lose their
 # module's name in synthesis, so a region also takes every gate that lies

@@ -88,6 +88,38 @@ set place_density 0.72
 set placement_regions {}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
+# SPARE CELLS
+# The mix of one island and the targets of the islands, derived in
+# doc/specification.rst (Spare cells). The partition's islands stand on a
+# grid of three columns by six rows in the centre column, with two beside
+# the tap store's south end and two above the pilot windows.
+set spare_mix {
+  sg13g2_dfrbpq_1 2
+  sg13g2_mux2_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1
+  sg13g2_inv_1 2
+  sg13g2_buf_4 1
+}
+set spare_clock core_clk
+set spare_clock_pin CLK
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_islands {
+  {228 120} {407 120} {586 120}
+  {228 340} {407 340} {586 340}
+  {228 560} {407 560} {586 560}
+  {228 780} {407 780} {606 780}
+  {228 1000} {407 1000} {586 1000}
+  {228 1220} {407 1220} {586 1220}
+  {740 130} {740 380}
+  {75 1025} {75 1230}
+}
+set spare_reach 205.0
+
 # REPORTS
 # Masters left out of the utilization, with their strip and channels
 set utilization_excludes {}

@@ -112,6 +112,36 @@ set placement_regions [list \
 ]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
+# SPARE CELLS
+# The mix of one island and the targets of the islands, derived in
+# doc/specification.rst (Spare cells). The band holds them in two rows, one
+# under the SRAMs' keep-out and one above it, and one row where an SRAM
+# stands. They stand closest over the co-beam stage, the dwell scheduler and
+# the register port.
+set spare_mix {
+  sg13g2_dfrbpq_1 2
+  sg13g2_mux2_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1
+  sg13g2_inv_1 2
+  sg13g2_buf_4 1
+}
+set spare_clock core_clk
+set spare_clock_pin CLK
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_islands {
+  {170 1480} {170 1625} {440 1550}
+  {700 1480} {700 1625} {940 1480} {940 1625} {1160 1625} {1400 1480}
+  {1640 1550}
+  {1860 1480} {1860 1625} {2090 1480} {2090 1625} {2320 1480} {2320 1625} {2540 1550}
+  {2800 1487} {3060 1487} {3310 1487}
+}
+set spare_reach 255.0
+
 # REPORTS
 # Masters left out of the utilization, with their strip and the channel above
 set utilization_excludes {xpic_beam}

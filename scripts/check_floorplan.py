@@ -24,6 +24,9 @@ PLAIN_FLOP = re.compile(r"^sg13g2_df")
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 UPRIGHT = {"E", "W", "FE", "FW"}
 CHANNEL_LIMIT = 40.0
+SPARE = re.compile(r"^spare_(\d+)_(\w+)_(\d+)$")
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+SAMPLE_STEP = 5.0
 
 
 class ParseError(Exception):
@@ -65,6 +68,8 @@ def read_lef(path, layers, macros):
             macro["pins"][words[1]] = pin
         elif key == "USE" and pin is not None:
             pin["use"] = words[1].rstrip(";")
+        elif key == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1].rstrip(";")
         elif key == "PORT" and pin is not None:
             in_port = True
         elif key == "LAYER" and in_port:
@@ -105,7 +110,8 @@ def statements(lines, start):
 
 def read_def(path):
     lines = Path(path).read_text().splitlines()
-    design = {"components": [], "pins": [], "rows": [], "wire_layers": set(), "units": None}
+    design = {"components": [], "pins": [], "rows": [], "wire_layers": set(), "units": None,
+              "blockages": [], "connections": {}}
     index = 0
     while index < len(lines):
         line = lines[index].strip()
@@ -127,7 +133,7 @@ def read_def(path):
             if not match:
                 raise ParseError(f"{path}:{index + 1}: {line}")
             design["rows"].append(tuple(map(int, match.groups())))
-        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
             section = words[0]
             generator = statements(lines, index + 1)
             while True:
@@ -153,7 +159,8 @@ def parse_statement(design, section, statement):
         if not place:
             raise ParseError(f"component not placed: {statement[:80]}")
         design["components"].append({"name": match[1].replace("\\", ""), "master": match[2],
-                                     "x": int(place[2]), "y": int(place[3]), "orient": place[4]})
+                                     "x": int(place[2]), "y": int(place[3]), "orient": place[4],
+                                     "status": place[1]})
     elif section == "PINS":
         match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)$", statement)
         if not match:
@@ -171,6 +178,16 @@ def parse_statement(design, section, statement):
     elif section == "NETS":
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
             design["wire_layers"].add(layer)
+        name = statement.split()[1]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0]):
+            if instance.startswith("spare_"):
+                design["connections"][(instance, pin)] = name
+    elif section == "BLOCKAGES":
+        if statement.split()[1] == "PLACEMENT":
+            numbers = list(map(int, re.findall(r"-?\d+", statement)))
+            if len(numbers) != 4:
+                raise ParseError(f"blockage: {statement[:80]}")
+            design["blockages"].append(tuple(numbers))
 
 
 # GEOMETRY
@@ -236,6 +253,11 @@ def read_cfg(path):
         "pitch_y": number("track_pitch_y"),
         "signal_layers": get("signal_layers"),
         "clock_layers": get("clock_layers"),
+        "spare_mix": dict(zip(tcl.splitlist(get("spare_mix"))[0::2], map(int, tcl.splitlist(get("spare_mix"))[1::2]))),
+        "spare_islands": lists("spare_islands"),
+        "spare_reach": number("spare_reach"),
+        "spare_tie_fanout": int(number("spare_tie_fanout")),
+        "spare_clock_pin": get("spare_clock_pin"),
     }
 
 
@@ -487,9 +509,100 @@ def count_cells(design, macros, netlist):
                   f"{added} added in layout; {blocks} macros")
 
 
+def check_spares(design, macros, cfg, units):
+    islands = {}
+    for component in design["components"]:
+        match = SPARE.match(component["name"])
+        if match:
+            islands.setdefault(match[1], []).append(component)
+    faults = []
+    if len(islands) != len(cfg["spare_islands"]):
+        faults.append(f"{len(islands)} islands for {len(cfg['spare_islands'])} planned")
+    if not islands:
+        return False, "no spare island"
+
+    # Mix, ties and placement of each island
+    totals = {}
+    tie_counts = set()
+    for number, cells in sorted(islands.items()):
+        kinds = {}
+        for cell in cells:
+            kinds[cell["master"]] = kinds.get(cell["master"], 0) + 1
+            totals[cell["master"]] = totals.get(cell["master"], 0) + 1
+            if cell["status"] != "FIXED":
+                faults.append(f"{cell['name']} is {cell['status']}, not fixed")
+        logic = {master: count for master, count in kinds.items() if master not in TIES}
+        if logic != cfg["spare_mix"]:
+            faults.append(f"island {number} holds {logic}")
+        tie_counts.add(tuple(kinds.get(tie, 0) for tie in TIES))
+        if any(kinds.get(tie, 0) == 0 for tie in TIES):
+            faults.append(f"island {number} lacks a tie cell of its own")
+
+        # Inputs on the island's own ties or the clock, outputs open
+        ties = {c["name"] for c in cells if c["master"] in TIES}
+        tie_nets = {}
+        for tie in ties:
+            for (instance, pin), net in design["connections"].items():
+                if instance == tie:
+                    tie_nets[net] = 0
+        for cell in cells:
+            if cell["master"] in TIES:
+                continue
+            for pin in macros[cell["master"]]["pins"].values():
+                if pin["use"] not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = design["connections"].get((cell["name"], pin["name"]))
+                if pin.get("direction") == "OUTPUT" and net is not None:
+                    faults.append(f"{cell['name']}/{pin['name']} drives {net}")
+                elif pin.get("direction") == "INPUT" and pin["name"] == cfg["spare_clock_pin"]:
+                    if net is None or net in tie_nets:
+                        faults.append(f"{cell['name']}/{pin['name']} is not on the clock")
+                elif pin.get("direction") == "INPUT":
+                    if net not in tie_nets:
+                        faults.append(f"{cell['name']}/{pin['name']} is not tied in its island")
+                    else:
+                        tie_nets[net] += 1
+        for net, loads in tie_nets.items():
+            if loads > cfg["spare_tie_fanout"]:
+                faults.append(f"{net} ties {loads} pins, over {cfg['spare_tie_fanout']}")
+    if len(tie_counts) > 1:
+        faults.append(f"tie cells differ between islands: {sorted(tie_counts)}")
+
+    # Distance from every standard-cell site to the nearest island
+    centres = []
+    for cells in islands.values():
+        boxes = [box(c, macros, units) for c in cells]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    blockages = [tuple(v / units for v in b) for b in design["blockages"]]
+    height = macros_site_height(macros)
+    worst = (0.0, None)
+    for x0, y0, count, _, step, _ in design["rows"]:
+        x_start = x0 / units
+        x_end = (x0 + count * step) / units
+        y = y0 / units + height / 2
+        samples = [x_start + SAMPLE_STEP * index for index in range(int((x_end - x_start) / SAMPLE_STEP) + 1)] + [x_end]
+        for x in samples:
+            if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blockages):
+                continue
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            if distance > worst[0]:
+                worst = (distance, (x, y))
+    if worst[0] > cfg["spare_reach"]:
+        faults.append(f"site at {worst[1][0]:.1f} {worst[1][1]:.1f} um lies {worst[0]:.1f} um from the nearest island, "
+                      f"over {cfg['spare_reach']:.0f}")
+    counts = ", ".join(f"{count} {master.replace('sg13g2_', '')}" for master, count in sorted(totals.items()))
+    summary = (f"{len(islands)} islands, {sum(totals.values())} cells ({counts}); "
+               f"farthest site {worst[0]:.1f} um from an island (limit {cfg['spare_reach']:.0f})")
+    if faults:
+        return False, f"{summary}; {len(faults)} faults, first: {'; '.join(faults[:3])}"
+    return True, summary
+
+
 def check_scan(design):
     scan = sum(1 for c in design["components"] if SCAN_FLOP.match(c["master"]))
-    plain = [c["name"] for c in design["components"] if PLAIN_FLOP.match(c["master"])]
+    plain = [c["name"] for c in design["components"]
+             if PLAIN_FLOP.match(c["master"]) and not SPARE.match(c["name"])]
     if plain:
         return False, f"{len(plain)} flip-flops without scan, first {plain[0]}"
     if scan == 0:
@@ -534,6 +647,7 @@ def main():
         ("routing layers", check_layers(design, cfg, layers, limits)),
         ("tracks", check_tracks(design, macros, cfg, layers, units)),
         ("scan", check_scan(design)),
+        ("spare cells", check_spares(design, macros, cfg, units)),
     ]
     if args.netlist:
         results.append(("cells", count_cells(design, macros, args.netlist)))
