@@ -4,7 +4,8 @@
 # um). Every input is tied by the island's own tie cells, at most
 # spare_tie_fanout pins to a tie cell, and every output is left open. Reset
 # pins are tied inactive. The flip-flops' clock pins join the root net of
-# spare_clock, so that the tree builder balances them with the other sinks.
+# spare_clock, or of the clock that the island's entry names, so that the
+# tree builder balances them with the other sinks.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -121,10 +122,11 @@ foreach master [lsort -command { apply {{a b} { expr {[$b getWidth] - [$a getWid
 set island_width [tcl::mathfunc::max {*}$widths]
 
 # PLACEMENT AND TIES
-set clock_net [[$block findBTerm $spare_clock] getNet]
 set number 0
 foreach target $spare_islands {
-  lassign $target x y
+  lassign $target x y clock
+  if { $clock eq "" } { set clock $spare_clock }
+  set clock_net [[$block findBTerm $clock] getNet]
   lassign [island_place [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $island_width] left lower upper
   set island [format "spare_%02d" $number]
 
@@ -187,9 +189,9 @@ foreach target $spare_islands {
     foreach entry [dict get $nets $level] { [lindex $entry 0] setDoNotTouch 1 }
     foreach tie [dict get $ties $level] { $tie setDoNotTouch 1 }
   }
-  puts [format "spare island %s: %d cells at %.2f %.2f, target %.1f %.1f" $island \
+  puts [format "spare island %s: %d cells at %.2f %.2f, target %.1f %.1f, clock %s" $island \
     [expr {[llength $cells] + [llength [dict get $ties low]] + [llength [dict get $ties high]]}] \
-    [expr {double($left) / $dbu}] [expr {double([lindex $lower 1]) / $dbu}] $x $y]
+    [expr {double($left) / $dbu}] [expr {double([lindex $lower 1]) / $dbu}] $x $y $clock]
   incr number
 }
 global_connect

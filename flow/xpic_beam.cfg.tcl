@@ -92,7 +92,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # The mix of one island and the targets of the islands, derived in
 # doc/specification.rst (Spare cells). The partition's islands stand on a
 # grid of three columns by six rows in the centre column, with two beside
-# the tap store's south end and two above the pilot windows.
+# the tap store's south end and two above the pilot windows. The island by
+# the lane receiver has its flip-flops on fb_clk. The third column's island
+# at 780 um stands 20 um east of the grid, because at 586 um it put the LMS
+# update's wiring one track over global routing's margin.
 set spare_mix {
   sg13g2_dfrbpq_1 2
   sg13g2_mux2_1 2
@@ -102,14 +105,15 @@ set spare_mix {
   sg13g2_o21ai_1 1
   sg13g2_xor2_1 1
   sg13g2_inv_1 2
-  sg13g2_buf_4 1
+  sg13g2_buf_4 2
+  sg13g2_dlygate4sd3_1 1
 }
 set spare_clock core_clk
 set spare_clock_pin CLK
 set spare_high_pins {RESET_B}
 set spare_tie_fanout 8
 set spare_islands {
-  {228 120} {407 120} {586 120}
+  {228 120} {407 120 fb_clk} {586 120}
   {228 340} {407 340} {586 340}
   {228 560} {407 560} {586 560}
   {228 780} {407 780} {606 780}

@@ -114,10 +114,15 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 # SPARE CELLS
 # The mix of one island and the targets of the islands, derived in
-# doc/specification.rst (Spare cells). The band holds them in two rows, one
-# under the SRAMs' keep-out and one above it, and one row where an SRAM
-# stands. They stand closest over the co-beam stage, the dwell scheduler and
-# the register port.
+# doc/specification.rst (Spare cells). West of the co-beam stage the band
+# holds them in two rows, one under the SRAMs' keep-out line and one above
+# it, and in one row where an SRAM stands. Over the co-beam stage they stand
+# in the band's bottom and top rows, because islands inside the multiplier
+# array split it and its nets ran long. Under the weight store they keep off
+# the SRAM's interface registers and the rows above partition 3's deskew
+# pins, where global routing ran one or two tracks over its margin
+# (runs/respin_2_0.rst). The island by the register port has its flip-flops
+# on cfg_clk.
 set spare_mix {
   sg13g2_dfrbpq_1 2
   sg13g2_mux2_1 2
@@ -127,7 +132,8 @@ set spare_mix {
   sg13g2_o21ai_1 1
   sg13g2_xor2_1 1
   sg13g2_inv_1 2
-  sg13g2_buf_4 1
+  sg13g2_buf_4 2
+  sg13g2_dlygate4sd3_1 1
 }
 set spare_clock core_clk
 set spare_clock_pin CLK
@@ -135,12 +141,12 @@ set spare_high_pins {RESET_B}
 set spare_tie_fanout 8
 set spare_islands {
   {170 1480} {170 1625} {440 1550}
-  {700 1480} {700 1625} {940 1480} {940 1625} {1160 1625} {1400 1480}
-  {1640 1550}
-  {1860 1480} {1860 1625} {2090 1480} {2090 1625} {2320 1480} {2320 1625} {2540 1550}
-  {2800 1487} {3060 1487} {3310 1487}
+  {700 1480} {700 1625} {940 1480} {940 1625} {1160 1625 cfg_clk} {1400 1480}
+  {1640 1432}
+  {1860 1432} {1860 1668} {2090 1432} {2090 1668} {2320 1432} {2320 1668} {2540 1432}
+  {2660 1487} {2990 1487} {3310 1487}
 }
-set spare_reach 255.0
+set spare_reach 280.0
 
 # REPORTS
 # Masters left out of the utilization, with their strip and the channel above

@@ -495,7 +495,7 @@ def count_cells(design, macros, netlist):
             synthesized.add(match[2].lstrip("\\"))
     if not synthesized:
         return False, f"no cell in {netlist}"
-    logic = added = blocks = 0
+    logic = added = spares = blocks = 0
     for component in design["components"]:
         if macros[component["master"]]["block"]:
             blocks += 1
@@ -503,10 +503,12 @@ def count_cells(design, macros, netlist):
             continue
         elif component["name"].replace("\\", "") in synthesized:
             logic += 1
+        elif SPARE.match(component["name"]):
+            spares += 1
         else:
             added += 1
-    return True, (f"{logic + added} standard cells placed, fill left out: {logic} from synthesis, "
-                  f"{added} added in layout; {blocks} macros")
+    return True, (f"{logic + added + spares} standard cells placed, fill left out: {logic} from synthesis, "
+                  f"{added} added in layout, {spares} spare; {blocks} macros")
 
 
 def check_spares(design, macros, cfg, units):
