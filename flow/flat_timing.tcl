@@ -140,6 +140,7 @@ foreach partition $partitions {
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set kind ""
+set open_outputs 0
 set unannotated {}
 foreach level $levels {
   dict set unannotated $level {}
@@ -149,6 +150,11 @@ foreach line [split $annotation \n] {
     continue
   }
   if {$kind ne "" && [regexp {^\s+(\S+)} $line -> pin]} {
+    # An open output, such as a spare cell's, has no wire to annotate.
+    if {[llength [get_nets -quiet -of_objects [get_pins $pin]]] == 0} {
+      incr open_outputs
+      continue
+    }
     dict lappend unannotated [level_of $pin] "$pin ($kind)"
   }
 }
@@ -159,6 +165,7 @@ set unannotated_limit 10
 set unannotated_count 0
 note ""
 note "PARASITIC ANNOTATION"
+note "open outputs, left out: $open_outputs"
 note [format "%-10s %s" level "drivers without full parasitics"]
 foreach level $levels {
   set pins [dict get $unannotated $level]

@@ -96,11 +96,19 @@ read_spef $::env(SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
+# An open output, such as a spare cell's, has no wire and is not counted.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
+set listing 0
 foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count]} {
-    incr unannotated $count
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line]} {
+    set listing 1
+    continue
+  }
+  if {$listing && [regexp {^\s+(\S+)} $line -> pin]} {
+    if {[llength [get_nets -quiet -of_objects [get_pins $pin]]] > 0} {
+      incr unannotated
+    }
   }
 }
 if {$unannotated > 10} {
