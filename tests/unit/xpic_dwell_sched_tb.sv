@@ -1,4 +1,4 @@
-// Unit bench of the dwell scheduler: pages, hold-off, outage past the frame-number wrap, core reset.
+// Unit bench of the dwell scheduler: pages, hold-off, session report, outage past the frame-number wrap, core reset.
 `timescale 1ns/1ps
 module tb_sched;
   logic clk = 0;
@@ -105,6 +105,18 @@ module tb_sched;
   int header_time; bit header_open = 0; logic [15:0] header_F;
   int max_latency = 0;
   logic [15:0] last_tfn;
+  // session report: within three cycles of each rise of enable, one report
+  // with use low that repeats the frame and dwell of the last report
+  logic enable_d = 0;
+  int enable_rises = 0, session_reports = 0;
+  realtime enable_rise_time = -1000;
+  logic [15:0] last_report_frame = 0; logic [4:0] last_report_dwell = 0;
+  always @(posedge clk) begin
+    enable_d <= ctrl_enable;
+    if (!rst_n) begin last_report_frame <= 0; last_report_dwell <= 0; end
+    else if (ctrl_enable && !enable_d) begin enable_rises++; enable_rise_time = $realtime; end
+  end
+
   always @(posedge clk) begin
     fb_header_valid <= 0;
     last_tfn <= tx_frame;
@@ -113,7 +125,14 @@ module tb_sched;
       fb_header_valid <= 1; fb_header_frame <= tx_frame - 16'(fb_delay);
       header_F = tx_frame - 16'(fb_delay); header_time = $time;
     end
-    if (fb_valid) begin
+    if (fb_valid && rst_n) begin
+      last_report_frame <= fb_frame_out; last_report_dwell <= fb_dwell;
+    end
+    if (fb_valid && !fb_use && $realtime - enable_rise_time <= 3 * 6.45) begin
+      session_reports++;
+      if (fb_frame_out != last_report_frame || fb_dwell != last_report_dwell)
+        fail($sformatf("session report %h/%0d, last report %h/%0d", fb_frame_out, fb_dwell, last_report_frame, last_report_dwell));
+    end else if (fb_valid) begin
       int lat;
       lat = int'(($time - header_time) / 6.45);
       if (!header_open) fail("fb_valid without a header");
@@ -243,7 +262,9 @@ module tb_sched;
     load_time = 700;
     frames(8);
     if (late_count == 0) fail("no prefetch_late with a slow prefetch");
-    $display("pf requests %0d, fb %0d used %0d unused %0d, max latency %0d", pf_count, fb_count, fb_used, fb_unused, max_latency);
+    if (enable_rises != 2 || session_reports != enable_rises)
+      fail($sformatf("%0d session reports for %0d enables", session_reports, enable_rises));
+    $display("pf requests %0d, fb %0d used %0d unused %0d, max latency %0d, session reports %0d", pf_count, fb_count, fb_used, fb_unused, max_latency, session_reports);
     $display("%s: %0d errors", errors ? "FAIL" : "PASS", errors);
     $finish;
   end
