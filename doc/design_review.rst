@@ -389,7 +389,7 @@ Findings of the release 1.3 bench
 Release 1.3's new bench checks were written from the specification and
 doc/interface.rst against the survivors of three other mutant draws
 (runs/bench_1_3.rst). One of them fails on release 1.2's RTL, and release
-1.3 mends that by an ECO on release 1.2's routed top.
+1.3 mended that by an ECO on release 1.2's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -411,19 +411,15 @@ doc/interface.rst against the survivors of three other mutant draws
        window steps the tap line of the old session's dwell. Run ``realign``
        shows it with ``UPDATES`` 7 where the model has 6.
      - medium
-     - ECO ``session_report`` (eco/session_report) on release 1.2's routed
-       top: when ``CTRL.enable`` rises, the scheduler sends a dwell report
-       with ``dw_fb_use`` low, which replaces the report that each partition
+     - When ``CTRL.enable`` rises, the scheduler sends a dwell report with
+       ``dw_fb_use`` low, which replaces the report that each partition
        kept, so no window of the hold-off can match a report that allows its
-       use. Three gates on the D inputs of the scheduler's ``fb_valid`` and
-       ``fb_use`` flip-flops, no flip-flop, clock tree and scan chains
-       unchanged. Signed off under signoff/xpic_top_session.toml, which holds
-       it to release 1.2's layout (``[frozen]``). The top configurations of
-       releases 1.1 and 1.2 keep the failing run in signoff/pending.
+       use. Release 1.3 made it by an ECO of three gates on release 1.2's
+       routed top, and release 2.0 has it in the RTL.
      - bench run ``realign`` (its last check fails on releases 1.1 and 1.2
-       and passes on release 1.3); fault ``no_session_report`` of
-       signoff/xpic_top_session.toml plants release 1.2's scheduler in the
-       release 1.3 sources, and the bench must fail on it
+       and passes from release 1.3); fault ``no_session_report`` of
+       signoff/xpic_top.toml plants release 1.2's scheduler in the sources,
+       and the bench must fail on it
    * - V2
      - The bench's only case of a report for another frame reaching a
        partition while a window fills was the report that V1 kept. With the
@@ -437,3 +433,92 @@ doc/interface.rst against the survivors of three other mutant draws
        must be skipped.
      - bench run ``realign``; it fails on B23-24 and E13-101 (``UPDATES`` 7,
        model 6) and passes on release 1.3's RTL (runs/bench_1_3.rst)
+
+Findings on the spare-cell plan
+-------------------------------
+
+Release 2.0 adds islands of spare cells to both levels (doc/specification.rst,
+Spare cells). Their plan was reviewed against the requirements alone, with
+three cases worked through it: a fix at the far corners of the top's band, a
+register bit needed beside the co-beam stage, and the standard-cell area
+around the partition's SRAM strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan gave neither the strips' places nor their keep-outs, so the
+       reach at the ends of the strips could not be shown. Taken with a
+       keep-out of 10 um, a site below the tap store's south end lies 215 um
+       from the nearest island and one above the pilot windows 224 um, over
+       the limit of 205 um.
+     - medium
+     - The plan now gives the strips' places and keep-outs (40 um on three
+       sides, 10 um on the pin side). The keep-out below the tap store and
+       above the windows is 40 um, and the reach is measured from every row
+       outside the keep-outs of the placed layout.
+     - make check-floorplan and check-utilization (spare cells: farthest
+       site from an island, placed and routed partition)
+   * - S2
+     - One ``buf_4`` an island is not enough. A register bit beside the
+       co-beam stage drives its own hold mux and the stage's 8 loads, and a
+       reset leaf at the fanout limit needs a second buffer. A gate put into
+       a net at the band's corner has two legs of 250 um, and the leg left
+       on the old driver adds 310 to 380 ps to a ``_1`` cell. The reach was
+       measured to the island's centre, which hides up to 22 um.
+     - medium
+     - Two ``buf_4`` in every island. The plan budgets both legs, the far
+       one through a ``buf_4``, and adds half an island's length to the
+       reach.
+     - make check-floorplan (island mix)
+   * - S3
+     - Every flip-flop was on ``core_clk``, and the builder fills every leaf
+       to the fanout limit of 8, so no register bit could be added in the
+       lane domain or on ``cfg_clk`` without a new buffer.
+     - high
+     - In each partition the island nearest the lane receiver, and in the
+       top the island by the register port, have their flip-flops on
+       ``fb_clk`` and ``cfg_clk``. A status bit read on ``cfg_clk`` takes its
+       source flip-flop from a ``core_clk`` island and its two synchronizer
+       stages from the ``cfg_clk`` island. A fix on a falling-edge lane
+       register is left out of the plan, since it needs an inverted clock.
+     - make check-floorplan (each spare clock pin on a clock net); lane tree
+       limits checked at the tree stage (build/xpic_beam/5_cts.log)
+   * - S4
+     - A select between two fields, the plan's own example, needs one
+       ``mux2_1`` a bit. A 12-bit coefficient field needs 12, and only two
+       islands (4 muxes) are within reach of a tap-register site.
+     - medium
+     - None in the mix. The plan limits a datapath fix to two bits from one
+       island, or four from two. A change to a whole field needs a base-layer
+       respin, and the plan says so.
+     - doc/specification.rst (Spare cells)
+   * - S5
+     - The islands held no delay cell, and SRAM inputs need up to 1.4 ns of
+       hold padding at the slow corner. A new path into an SRAM input could
+       only be padded with inverters and the buffer driving detours.
+     - low
+     - One ``dlygate4sd3_1`` in every island. A fix on an existing SRAM
+       input net goes upstream of that net's padding.
+     - make check-floorplan (island mix)
+   * - S6
+     - A register bit added in metal is a plain ``dfrbpq_1`` outside every
+       chain, so it and the logic that it gates lose stuck-at coverage.
+     - low
+     - None. The spare flip-flops stay out of the chains, so that the chains
+       and their shift test are those of the released layout. The loss is
+       written in the scan notes of doc/integration.rst.
+     - make check-scan (chains unchanged in length)
+   * - S7
+     - The plan says that the tap store (784 x 119 um) is wider than the
+       partition. It is narrower than the partition's core of 794.40 um.
+     - low
+     - Reworded: laid across, the store would block Metal1 to Metal4 over
+       784 um of the core's 794.40 um width.
+     - doc/specification.rst (Partition)

@@ -697,6 +697,8 @@ partition has six chains: 0 to 4 on ``core_clk`` and 5 on ``fb_clk``. The top ha
 29 scan ports: chains ``6b`` to ``6b+5`` are beam b's, 24 to 27 are the top's
 ``core_clk`` chains and 28 its ``cfg_clk`` chain. Reset synchronizers are
 bypassed and clock gates are forced open by ``test_mode`` and ``scan_en``.
+The spare flip-flops (Spare cells) are plain flip-flops, and no chain holds
+them: 44 in each partition and 40 in the top.
 
 Clock gates are instantiated only through the wrapper ``xpic_clock_gate``
 (``sg13g2_slgcp_1``, test enable from ``scan_en``).
@@ -771,8 +773,9 @@ therefore left as room in the band.
 Partition
 ~~~~~~~~~
 
-The tap store (784 x 119 um) is wider than the partition, so all three SRAMs
-stand as upright strips (rotated 90 degrees) along the partition's side edges,
+Laid across, the tap store (784 x 119 um) would block Metal1 to Metal4 over
+784 um of the core's 794.40 um width, so all three SRAMs stand as upright
+strips (rotated 90 degrees) along the partition's side edges,
 with their pins facing inward. The tap store is on the east side from the north
 edge down, beside the FIR and LMS. The two pilot windows are stacked on the
 west side, beside the correlator. The lane receiver, elastic buffer and deskew
@@ -807,6 +810,169 @@ The top routes signals up to TopMetal1 and feeds power on TopMetal2, joined to
 the partitions' TopMetal1 pins. The static IR drop limit of 3% is shared out as
 1.5% in the partition and 1.5% in the top, since the drops of the two levels
 add.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix found after tape-out should need new metal masks only. Both levels
+therefore carry islands of spare cells, set down as fixed cells in the
+standard-cell area before global placement (flow/spares.tcl). A later
+metal-only ECO connects them and adds or moves no cell.
+
+We derived the mix of one island from the fixes that this design is likely to
+need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - likely fix
+     - example in this design
+     - cells it takes
+   * - a gate on a control path
+     - an extra qualifier on a window's use, a missing term in a hold-off
+     - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, with ``inv_1``
+   * - a register bit
+     - a flag delayed one cycle, a sticky status bit
+     - ``dfrbpq_1``
+   * - a mux on a datapath bit
+     - a bypass of one operand bit
+     - ``mux2_1``
+   * - an inverted polarity
+     - an active-high enable taken as active-low
+     - ``inv_1``, or ``xor2_1`` where a register bit selects it
+   * - a far load, or a new leaf of a full net
+     - a fix whose output runs to the edge of the island's reach
+     - ``buf_4``
+   * - hold on a new path
+     - a new input to an SRAM, which needs up to 1.4 ns of padding
+     - ``dlygate4sd3_1``
+
+An island holds two of each cell that a fix usually needs in pairs (a register
+bit with its hold mux, a set and a clear term, an inversion on both sides of a
+gate, a buffer on each leg of a split net) and one of the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in one island
+   * - ``sg13g2_dfrbpq_1``, ``sg13g2_mux2_1``, ``sg13g2_nand2_1``,
+       ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_4``
+     - 2 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_dlygate4sd3_1``
+     - 1 each
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+
+The 16 logic cells have 29 inputs tied low and two reset pins tied high. The
+library's fanout limit of 8 holds for a tie net as for any other, so each
+island has four tie-low cells and one tie-high cell of its own, 21 cells in
+all, abutted in two rows of about 38 um (288 um2). Every input is tied, every output is
+left open, and every cell is fixed in place. The gates, the tie cells and
+their nets are also marked so that repair, resizing and filler leave them
+alone. The flip-flops are not marked, because the tree builder moves their
+clock pins onto its leaf nets. Nothing else changes a flip-flop whose output
+is open.
+
+The spare flip-flops' clock pins are on a clock tree, and their reset pins
+are tied inactive:
+
+- The tree's leaves are held to the fanout limit of 8, and the builder fills
+  them, so a metal-only ECO could not add a clock sink without a new buffer.
+  On the tree, the spare flip-flops are balanced and timed with the rest, and
+  a fix only connects D and Q. They are counted in the insertion delay and
+  skew of their clock, and their clock pins add to the clock power.
+- Most islands are on ``core_clk``. In each partition the island nearest the
+  lane receiver (x 407 um, y 120 um) is on ``fb_clk``, and in the top the
+  island by the register port (x 1160 um, y 1625 um) is on ``cfg_clk``. A
+  status bit read on ``cfg_clk`` takes its source flip-flop from a
+  ``core_clk`` island and its two synchronizer stages from the ``cfg_clk``
+  island. A fix on one of the lane's falling-edge registers is not covered,
+  since it needs an inverted clock.
+- A tied reset keeps the spares off the reset nets and out of their recovery
+  checks. A fix that needs a reset connects the pin to the nearest branch of
+  that domain's reset. Where that branch is at the fanout limit, one of the
+  island's ``buf_4`` takes over one of its sinks and the new pin.
+- The spare flip-flops are plain ``dfrbpq_1``, not scan flip-flops, and no
+  scan chain includes them. A register bit added by a metal-only ECO is not
+  scanned, and the logic that it gates loses that much stuck-at coverage.
+
+A datapath fix takes one ``mux2_1`` a bit, so an island serves two bits and
+two islands within reach serve four. A change to a whole field (a 12-bit
+coefficient, say) needs a base-layer respin.
+
+We chose the count from the reach that a fix needs, at about 1.5 to 2% of each
+level's synthesized cells, and spread the islands so that no site is far from
+one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - spare cells
+     - share of synthesized cells
+     - share of placed cells
+     - farthest site from an island (limit)
+   * - partition
+     - 22
+     - 462
+     - 1.8% of 25,419
+     - 1.5% of 30,076
+     - 200.6 um (205 um)
+   * - top
+     - 20
+     - 420
+     - 2.0% of 20,791
+     - 1.4% of 29,780
+     - 277.2 um (280 um)
+
+The distances are Manhattan, from every site of every row outside the
+keep-outs, sampled every 5 um, to the nearest island's centre. The island's
+farthest cell lies up to 21 um further.
+
+In the partition, 18 islands stand on a grid of three columns by six rows in
+the centre column between the SRAM strips (x at 228, 407 and 586 um, y from
+120 to 1220 um every 220 um). The island of the third column at 780 um stands
+20 um further east, at 606 um, because at 586 um it raised the crowded wiring
+of the LMS update and the tap registers by one track over global routing's
+margin. The pilot windows stand from (10.08, 11.34) and (10.08, 467.98) um
+and the tap store from (685.70, 542.30) um. Each strip has a keep-out of
+40 um toward the logic on three sides and 10 um on its pin side. Two islands
+stand beside the tap store's south end (x 740 um, y 130 and 380 um) and two
+above the pilot windows (x 75 um, y 1025 and 1230 um).
+
+In the top's band (y 1417.50 to 1685.88 um), the islands west of the co-beam
+stage stand in two rows, at 1480 um under the SRAMs' keep-out line
+(1557.10 um) and at 1625 um beside the SRAMs, and in one row where an SRAM
+stands above. Six stand over the dwell scheduler and register port, between
+x 700 and 1400 um, and three at the west end by the transmit input stage.
+Over the co-beam stage, eight islands stand about 230 um apart in the band's
+bottom row (1432 um) and top row (1668 um), between x 1640 and 2540 um.
+Three stand under the weight store by the DAC stage, at 1487 um and x 2660,
+2990 and 3310 um. The first builds put the co-beam islands inside the
+multiplier array and one island over partition 3's deskew pins, and both
+cost timing or routing (runs/respin_2_0.rst). The farthest site of the top
+lies in the band's top row beside the weight store's keep-out, 277 um from
+the island at x 2660 um.
+
+At the slow corner, with sign-off's capacitance scale of 1.12, a wire of
+205 um carries 43 fF and has an Elmore delay of 8 ps, and one of 280 um
+57 fF and 16 ps. The load adds 210 to 410 ps to a ``_1`` driver, but only 45
+to 70 ps to a ``buf_4``. A gate put into a net at the far edge of its
+island's reach therefore costs up to about 0.7 ns: the old driver's extra load on
+the near leg, and a ``buf_4`` (about 0.25 ns with its wire) on the far leg.
+Such a fix suits a path with that much slack.
+
+The islands take 6,347 um2 of the partition's core (0.6 points of
+utilization) and 5,770 um2 of the top's band (0.6 points). Utilization is
+counted with them.
+
+CI's floorplan check counts each level's spares by type and checks every
+island's mix, ties, open outputs, clock pins and fixed placement, and holds
+the largest distance to the limit above. It is run once more on a copy of
+the placed layout with one island taken out, where it must fail.
 
 Clock structure
 ---------------
