@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
 PHONY_CHECKS := check check-function check-function-beam check-function-top check-unit check-reset-x check-mtbf check-route check-eq check-scan check-gray check-flat check-utilization signoff
-.PHONY: $(PHONY_CHECKS) report-cells all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% eco-final FORCE
+.PHONY: $(PHONY_CHECKS) report-cells report-spares all synth place beam-place top-place beam-synth top-synth abstract doc-pictures check-floorplan early ci-flow beam-cts beam-grt beam-route beam-final beam-gds top-cts top-grt top-route top-final top-gds cts route final gds clean-% eco-final FORCE
 
 all: place
 
@@ -624,6 +624,17 @@ report-cells: $(foreach level,$(LEVELS),$(foreach stage,$(CELL_STAGES),build/$(l
 	@$(foreach level,$(LEVELS),python3 scripts/cells/breakdown.py $(foreach stage,$(CELL_STAGES),build/$(level)/$(stage).def) > $(CELLS)/$(level)_stages.csv && \
 	  IN=build/$(level)/final.odb OUT=$(CELLS)/$(level)_causes.tsv $(PNR_TOOL) scripts/cells/causes.tcl > $(CELLS)/$(level)_causes.log 2>&1 && ) true
 	@python3 scripts/cells/breakdown.py --levels $(CELLS)/$(PARTITION)_stages.csv 4 $(CELLS)/$(TOP)_stages.csv 1
+
+# SPARE CELL POWER
+# The spares' own power at the typical corner on each level's final
+# database and extracted wires. A report, not a check.
+report-spares: build/$(PARTITION)/final.odb build/$(TOP)/final.odb $(call parasitics,$(PARTITION)) $(call parasitics,$(TOP))
+	@mkdir -p build/power
+	@$(foreach level,$(LEVELS),LIBS="$(CELL_LIB_typ) $(SRAM_LIBS_typ) $(if $(filter $(TOP),$(level)),$(FINAL_VIEWS)/$(PARTITION)_typ.lib)" \
+	  IN=build/$(level)/final.odb SDC=$(call sdc,$(level)) SPEF=build/$(level)/parasitics/typ.spef \
+	  $(PNR_TOOL) scripts/power/spares.tcl > build/power/$(level)_spares.log 2>&1 \
+	  || { tail -20 build/power/$(level)_spares.log; exit 1; }; \
+	  echo "$(level) $$(grep '^spares:' build/power/$(level)_spares.log)"; )
 
 # SIGN-OFF
 # Every level from this checkout to GDS, the whole sign-off of each level in
