@@ -87,7 +87,7 @@ build/%.def: build/%.odb
 # 2 FLOORPLAN: outline, macros, pins, scan cells
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl
 
-build/%/2_floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(CELL_LEF) flow/$$*.cfg.tcl $$(call sdc,$$*) build/%/1_synth.v $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
+build/%/2_floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(CELL_LEF) flow/$$*.cfg.tcl $$(wildcard flow/$$*.pins.csv) $$(call sdc,$$*) build/%/1_synth.v $$(MACRO_LEFS_$$*) $$(MACRO_LIB_$$*) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PNR_TOOL))
 
 build/%/2_floorplan.odb: build/%/2_floorplan.stamp
