@@ -328,8 +328,8 @@ puts [format "tns %.3f ns" [sta::total_negative_slack -max]]
 puts [format "hold %.3f ns" [sta::worst_slack -min]]
 
 set faults {}
-if { [worst $after setup] < 0 } { lappend faults "setup [ns [worst $after setup]] ns" }
-if { [worst $after hold] < 0 } { lappend faults "hold [ns [worst $after hold]] ns" }
+if { [worst $after setup] < 0 } { lappend faults "setup [format %+.3f [worst $after setup]] ns" }
+if { [worst $after hold] < 0 } { lappend faults "hold [format %+.3f [worst $after hold]] ns" }
 foreach check {slew capacitance fanout} {
   if { [dict get $after $check] > 0 } { lappend faults "[dict get $after $check] $check violations" }
 }

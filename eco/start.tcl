@@ -59,10 +59,11 @@ proc report_figures { tag figures } {
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
 }
 
+# Worst slack over the scenes, in ns like the margins
 proc worst { figures check } {
   set values {}
   foreach { scene corner } $::scene_corners { lappend values [dict get $figures $check $scene] }
-  return [tcl::mathfunc::min {*}$values]
+  return [sta::time_sta_ui [tcl::mathfunc::min {*}$values]]
 }
 
 set before [measure]

@@ -191,14 +191,16 @@ proc report_violations { tag figures } {
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] [dict get $figures antennas]]
 }
 
+# Worst slack over the scenes, in ns like the margins
 proc worst { figures check } {
   set values {}
   foreach { scene corner } $::scene_corners { lappend values [dict get $figures $check $scene] }
-  return [tcl::mathfunc::min {*}$values]
+  return [sta::time_sta_ui [tcl::mathfunc::min {*}$values]]
 }
 
 proc clean { figures } {
-  return [expr {[worst $figures setup] >= 0 && [worst $figures hold] >= 0 && [dict get $figures slew] == 0 \
+  return [expr {[worst $figures setup] >= $::eco_setup_margin && [worst $figures hold] >= $::eco_hold_margin \
+    && [dict get $figures slew] == 0 \
     && [dict get $figures capacitance] == 0 && [dict get $figures fanout] == 0 && [dict get $figures antennas] == 0}]
 }
 
@@ -207,14 +209,14 @@ set before [measure]
 report_violations before $before
 
 # FAST PATH
-# The routed database is passed on as it was read.
+# A routed database within the margins is passed on as it was read.
 if { [clean $before] } {
   file copy -force $::env(IN) $::env(OUT).odb
   file copy -force [file rootname $::env(IN)].def $::env(OUT).def
   set report [open $::env(OUT)_changes.rpt w]
-  puts $report "no violations at the sign-off corners; $::env(IN) passed on unchanged"
+  puts $report "within the margins at the sign-off corners; $::env(IN) passed on unchanged"
   close $report
-  puts "eco: no violations at the sign-off corners, database passed on unchanged"
+  puts "eco: within the margins at the sign-off corners, database passed on unchanged"
   puts "eco: 0 cells added, 0 resized, 0 removed, 0 moved"
   exit
 }
@@ -385,8 +387,8 @@ puts [format "eco: slew %d -> %d, capacitance %d -> %d, fanout %d -> %d, antenna
   [dict get $before fanout] [dict get $after fanout] [dict get $before antennas] [dict get $after antennas] $violations]
 
 set faults {}
-if { [worst $after setup] < 0 } { lappend faults "setup [ns [worst $after setup]] ns" }
-if { [worst $after hold] < 0 } { lappend faults "hold [ns [worst $after hold]] ns" }
+if { [worst $after setup] < 0 } { lappend faults "setup [format %+.3f [worst $after setup]] ns" }
+if { [worst $after hold] < 0 } { lappend faults "hold [format %+.3f [worst $after hold]] ns" }
 foreach check {slew capacitance fanout antennas} {
   if { [dict get $after $check] > 0 } { lappend faults "[dict get $after $check] $check violations" }
 }
