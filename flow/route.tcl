@@ -37,8 +37,10 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # Long wires across the top can come out slower than the global routes
 # foretold. Such paths, and edges over the configuration's slew limit, are
 # repaired on the extracted wires, and only the nets that the repair touched
-# are routed again. The repair keeps the tree stage's setup margin, because
-# routing the touched nets again takes some of it back.
+# are routed again. The repair keeps the tree stage's setup margin, or the
+# level's own margin for this stage, because routing the touched nets again
+# takes some of it back.
+if { ![info exists route_setup_margin] } { set route_setup_margin $setup_margin }
 if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [info exists repair_max_slew] } {
   puts [format "routed, before repair: wns %.3f ns, tns %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -52,11 +54,11 @@ if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [info exists 
     set_max_transition $repair_max_slew [current_design]
   }
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
   # Hold buffers lengthen some setup paths again, which a second pass mends.
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $route_setup_margin
   detailed_placement
   global_route -end_incremental
   set violations [route_and_count]

@@ -37,27 +37,14 @@ set macro_strips {
 # PINS
 # Register port and test pins on the north edge between the SRAMs, transmit
 # input on the west edge and DAC output on the east edge, both beside the north
-# band. Lane b's pins sit on the south edge below partition b's lane pins.
-set pin_layer_vertical Metal4
-set pin_layer_horizontal Metal3
-set pin_spacing_tracks 2
-set band_bottom 1480
-set band_top 1735
-
-# The weight store fills the north-east corner of the core down to 1567.10 um,
-# and DAC pins beside it were reached only through the 39.84 um margin east of
-# it, which overflowed there. The DAC pins therefore stand from the top of the
-# partitions to the store's keep-out (178 um for 193 pins two tracks apart).
-set dac_pins_bottom [expr {41.58 + 1338.12}]
-set dac_pins_top [expr {1685.88 - 118.78 - 10.0}]
-set pin_regions [list \
-  {reg_* cfg_clk cfg_rst_n core_clk core_rst_n scan_en test_mode scan_in* scan_out*} top:[expr {$die_width / 2.0}]-[expr {$die_width - 39.84 - 784.48 - 20.0}] \
-  {tx_*} left:$band_bottom-$band_top \
-  {dac_*} right:$dac_pins_bottom-$dac_pins_top \
-]
-set pin_follow {
-  {fb_*} bottom
-}
+# band. Lane b's pins sit on the south edge below partition b's lane pins. The
+# DAC pins stand from the top of the partitions to the weight store's
+# keep-out, since pins beside the store were reached only through the 39.84 um
+# margin east of it, which overflowed there.
+# The pins keep the places and layers of release 1.3's hand-off abstract, from
+# which flow/xpic_top.pins.csv is generated, so that the top drops into the
+# chip where release 1.3's did.
+set pin_positions flow/xpic_top.pins.csv
 
 # SCAN
 set scan_cells {
@@ -143,8 +130,8 @@ set spare_islands {
   {170 1480} {170 1625} {440 1550}
   {700 1480} {700 1625} {940 1480} {940 1625} {1160 1625 cfg_clk} {1400 1480}
   {1640 1432}
-  {1860 1432} {1860 1668} {2090 1432} {2090 1668} {2320 1432} {2320 1668} {2540 1432}
-  {2660 1487} {2990 1487} {3310 1487}
+  {1860 1432} {1860 1668} {2090 1432} {2090 1668} {2320 1432} {2320 1668} {2540 1432} {2540 1668}
+  {2990 1487} {3310 1487}
 }
 set spare_reach 280.0
 

@@ -39,6 +39,14 @@ set repair_max_slew 0.6
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Sign-off's extraction read the top's worst paths, the co-beam multipliers
+# and DAC outputs, 0.11 ns slower than the route stage's own in release 2.0's
+# builds (+0.094 against -0.012 ns, +0.017 against -0.098 ns), and flat
+# timing's bar is +0.10 ns. The repair on the routed wires therefore keeps
+# 0.20 ns in hand. Earlier stages keep 0.05 ns, because a larger margin
+# there took the global route into overflow.
+set route_setup_margin 0.20
+
 # FLAT REFERENCE
 # The port budgets count from the mean clock arrival at the level's
 # registers. Over the whole chip the partitions' registers move that mean, and
@@ -72,7 +80,9 @@ set route_entry_wns -0.25
 set route_entry_hold -0.05
 
 # ECO
-# Only the nets that the ECO touches are routed again, so its repair on
-# sign-off's parasitics keeps less in hand than the route stage.
-set eco_setup_margin 0.03
+# Only the nets that the ECO touches are routed again. The top's own paths
+# are the chip's worst in flat timing, whose bar is +0.10 ns of setup, and
+# the ECO's repair stopped 0.02 ns short of a margin of 0.10 ns, so it aims
+# at 0.15 ns.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.03

@@ -183,7 +183,8 @@ def parse_statement(design, section, statement):
             if instance.startswith("spare_"):
                 design["connections"][(instance, pin)] = name
     elif section == "BLOCKAGES":
-        if statement.split()[1] == "PLACEMENT":
+        # A partial blockage only limits density, and its sites stay usable.
+        if statement.split()[1] == "PLACEMENT" and "PARTIAL" not in statement:
             numbers = list(map(int, re.findall(r"-?\d+", statement)))
             if len(numbers) != 4:
                 raise ParseError(f"blockage: {statement[:80]}")
