@@ -105,11 +105,11 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # holds them in two rows, one under the SRAMs' keep-out line and one above
 # it, and in one row where an SRAM stands. Over the co-beam stage they stand
 # in the band's bottom and top rows, because islands inside the multiplier
-# array split it and its nets ran long. Under the weight store they keep off
-# the SRAM's interface registers and the rows above partition 3's deskew
-# pins, where global routing ran one or two tracks over its margin
-# (runs/respin_2_0.rst). The island by the register port has its flip-flops
-# on cfg_clk.
+# array split it and its nets ran long. None stands between x 2592 and
+# 2900 um, under the weight store's pin edge and over partition 3's deskew
+# pins, where every island placed ran the global route over its margin; the
+# band's top row at 2540 um serves that corner (runs/respin_2_0.rst). The
+# island by the register port has its flip-flops on cfg_clk.
 set spare_mix {
   sg13g2_dfrbpq_1 2
   sg13g2_mux2_1 2
