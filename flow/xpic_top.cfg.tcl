@@ -133,7 +133,7 @@ set spare_islands {
   {1860 1432} {1860 1668} {2090 1432} {2090 1668} {2320 1432} {2320 1668} {2540 1432} {2540 1668}
   {2990 1487} {3310 1487}
 }
-set spare_reach 280.0
+set spare_reach 320.0
 
 # REPORTS
 # Masters left out of the utilization, with their strip and the channel above
