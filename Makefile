@@ -377,12 +377,12 @@ build/%/final.png: build/%/final.png.stamp
 
 # DOCUMENT PICTURES
 # The small pictures that the README and the run records show, from the final
-# DEF of each level (the top's as handed off) and the top's global-route map
-# of release 1.1. Committed with the run that made them.
+# DEF of each level, with the wires left out so that the spare islands show,
+# and the top's global-route map. Committed with the run that made them.
 doc-pictures: build/$(PARTITION)/final.def $(RELEASE_TOP)/final.def build/$(TOP)/6_grt.png
-	@DEF=$(RELEASE_TOP)/final.def IMAGE=doc/pictures/xpic_top_routed.png MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PIXELS=1200 \
+	@DEF=$(RELEASE_TOP)/final.def IMAGE=doc/pictures/xpic_top_routed.png MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PIXELS=1200 HIDE_NETS=1 \
 	  $(IMAGE_TOOL) flow/picture.tcl > build/$(TOP)/doc_picture.log 2>&1 || { tail -20 build/$(TOP)/doc_picture.log; exit 1; }
-	@DEF=build/$(PARTITION)/final.def IMAGE=doc/pictures/xpic_beam_routed.png MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" PIXELS=600 \
+	@DEF=build/$(PARTITION)/final.def IMAGE=doc/pictures/xpic_beam_routed.png MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" PIXELS=600 HIDE_NETS=1 \
 	  $(IMAGE_TOOL) flow/picture.tcl > build/$(PARTITION)/doc_picture.log 2>&1 || { tail -20 build/$(PARTITION)/doc_picture.log; exit 1; }
 	@cp build/$(TOP)/6_grt_congestion.png doc/pictures/xpic_top_congestion.png
 	@echo "pictures in doc/pictures"

@@ -11,10 +11,11 @@ if { [info exists ::env(PIXELS)] } {
 set block [ord::get_db_block]
 
 # SPARE ISLANDS
-# Each island is marked by a filled box on TopMetal2 over its cells, 10 um
-# wider on every side. The box exists in this session only.
+# Each island is marked by a Metal3 obstruction over its cells, 15 um wider on
+# every side, which exists in this session only. Over a routed level it
+# shows where HIDE_NETS leaves the wires out.
 set dbu [$block getDbUnitsPerMicron]
-set marker_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set marker_layer [[[ord::get_db] getTech] findLayer Metal3]
 set islands [dict create]
 foreach inst [$block getInsts] {
   if { ![regexp {^(spare_[0-9]+)_} [$inst getName] -> island] } { continue }
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
   }
   dict set islands $island $outline
 }
-set margin [expr {round(10 * $dbu)}]
+set margin [expr {round(15 * $dbu)}]
 dict for { island outline } $islands {
   lassign $outline x1 y1 x2 y2
   odb::dbObstruction_create $block $marker_layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
@@ -37,4 +38,10 @@ puts "[dict size $islands] spare islands marked"
 
 set die [$block getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$longer / double($pixels)}] $::env(IMAGE)
+set options {}
+if { [info exists ::env(HIDE_NETS)] } {
+  foreach kind {Power Ground Signal Clock} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+}
+save_image -resolution [expr {$longer / double($pixels)}] {*}$options $::env(IMAGE)
