@@ -925,8 +925,8 @@ one:
      - 20
      - 420
      - 2.0% of 20,791
-     - 1.4% of 29,780
-     - 277.2 um (280 um)
+     - 1.4% of 29,308
+     - 315.2 um (320 um)
 
 The distances are Manhattan, from every site of every row outside the
 keep-outs, sampled every 5 um, to the nearest island's centre. The island's
@@ -948,22 +948,22 @@ stage stand in two rows, at 1480 um under the SRAMs' keep-out line
 (1557.10 um) and at 1625 um beside the SRAMs, and in one row where an SRAM
 stands above. Six stand over the dwell scheduler and register port, between
 x 700 and 1400 um, and three at the west end by the transmit input stage.
-Over the co-beam stage, eight islands stand about 230 um apart in the band's
-bottom row (1432 um) and top row (1668 um), between x 1640 and 2540 um.
-Three stand under the weight store by the DAC stage, at 1487 um and x 2660,
-2990 and 3310 um. The first builds put the co-beam islands inside the
-multiplier array and one island over partition 3's deskew pins, and both
-cost timing or routing (runs/respin_2_0.rst). The farthest site of the top
-lies in the band's top row beside the weight store's keep-out, 277 um from
-the island at x 2660 um.
+Over the co-beam stage, nine islands stand about 230 um apart in the band's
+bottom row (1432 um) and top row (1668 um), between x 1640 and 2540 um. Two
+stand under the weight store by the DAC stage, at 1487 um and x 2990 and
+3310 um. No island stands between x 2592 and 2900 um, where the weight
+store's pins face partition 3's deskew and scan pins across the band's most
+crowded rows. The first builds put islands inside the multiplier array and
+in that corner, and both cost timing or routing (runs/respin_2_0.rst). The
+farthest site of the top lies in that corner, 315 um from an island.
 
 At the slow corner, with sign-off's capacitance scale of 1.12, a wire of
-205 um carries 43 fF and has an Elmore delay of 8 ps, and one of 280 um
-57 fF and 16 ps. The load adds 210 to 410 ps to a ``_1`` driver, but only 45
-to 70 ps to a ``buf_4``. A gate put into a net at the far edge of its
-island's reach therefore costs up to about 0.7 ns: the old driver's extra load on
-the near leg, and a ``buf_4`` (about 0.25 ns with its wire) on the far leg.
-Such a fix suits a path with that much slack.
+205 um carries 43 fF and has an Elmore delay of 8 ps, and one of 320 um
+65 fF and 21 ps. The load adds 210 to 470 ps to a ``_1`` driver, but only 45
+to 80 ps to a ``buf_4``. A gate put into a net at the far edge of its
+island's reach therefore costs up to about 0.8 ns: the old driver's extra
+load on the near leg, and a ``buf_4`` (about 0.29 ns with its wire) on the
+far leg. Such a fix suits a path with that much slack.
 
 The islands take 6,347 um2 of the partition's core (0.6 points of
 utilization) and 5,770 um2 of the top's band (0.6 points). Utilization is
