@@ -14,6 +14,40 @@ foreach { layer adjustment } $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# DIODES AT PARTITION INPUTS
+# A partition input that a top port drives through its port buffer alone
+# (the partitions' scan inputs) runs across the band into the partition's
+# gates.
+# Sign-off judged three such nets over the antenna limit on Metal4 where the
+# router's own check saw none, so each gets a diode at the band's edge
+# nearest the partition pin, ahead of routing.
+if { [info exists block_input_diodes] } {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $antenna_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set matched 0
+      foreach pattern $block_input_diodes {
+        if { [string match $pattern [[$iterm getMTerm] getName]] } { set matched 1 }
+      }
+      set net [$iterm getNet]
+      if { !$matched || $net eq "NULL" } { continue }
+      set cell [odb::dbInst_create $block $diode [$inst getName]_[[$iterm getMTerm] getName]_diode]
+      [$cell findITerm A] connect $net
+      set pin [$iterm getBBox]
+      $cell setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[[$inst getBBox] yMax] + round($band_gap * [$block getDbUnitsPerMicron])}]
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "diodes at partition inputs: $count"
+}
+
 # GLOBAL ROUTE
 global_route -allow_congestion -verbose
 

@@ -70,6 +70,10 @@ set layer_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.
 # repair puts diodes only where a ratio is over the limit.
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+
+# Partition inputs that get a diode at the band's edge, above the channel
+set block_input_diodes {scan_in*}
+set band_gap 37.80
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Detailed routing starts only from a global route within this reach. The
