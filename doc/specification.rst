@@ -925,7 +925,7 @@ one:
      - 20
      - 420
      - 2.0% of 20,791
-     - 1.4% of 29,308
+     - 1.4% of 29,398
      - 315.2 um (320 um)
 
 The distances are Manhattan, from every site of every row outside the
