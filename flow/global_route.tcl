@@ -35,7 +35,9 @@ if { [info exists block_input_diodes] } {
       }
       set net [$iterm getNet]
       if { !$matched || $net eq "NULL" } { continue }
-      set cell [odb::dbInst_create $block $diode [$inst getName]_[[$iterm getMTerm] getName]_diode]
+      # The name leaves out the bus brackets, which extraction reads as a bus.
+      set name [string map {[ _ ] {}} [$inst getName]_[[$iterm getMTerm] getName]_diode]
+      set cell [odb::dbInst_create $block $diode $name]
       [$cell findITerm A] connect $net
       set pin [$iterm getBBox]
       $cell setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[[$inst getBBox] yMax] + round($band_gap * [$block getDbUnitsPerMicron])}]
