@@ -8,10 +8,9 @@ the band above them. The chip sees the partitions only through the top, so they
 appear here only where they set something at the top's boundary.
 
 Every figure names the file it was read from. "Current build" means the
-databases of commit 6e38577, from before the respin of release 2.0, and the
-sign-off figures come from the whole sign-off run of each level on them
-(runs/closure_1.rst), in build/signoff/xpic_beam/report.json and
-build/signoff/xpic_top/report.json.
+databases of release 2.0, and the sign-off figures come from the whole
+sign-off of each level in its release run (runs/release_2_0.rst), in
+build/signoff/xpic_beam/report.json and build/signoff/xpic_top/report.json.
 
 Hand-off views
 --------------
@@ -243,7 +242,7 @@ The specification's static IR drop limit is 3% per rail, shared as 1.5% in the
 partition and 1.5% in the top because the drops of the two levels add.
 Sign-off analysed each level at 1.20 V with ideal supplies on its own pin
 shapes, each strap held at the supply over its whole length. The top's run
-carried the partitions' current, 139 mW in total (build/signoff/xpic_top/ir/VDD.log).
+carried the partitions' current with its own, 141.9 mW in total.
 
 .. list-table::
    :header-rows: 1
@@ -255,35 +254,39 @@ carried the partitions' current, 139 mW in total (build/signoff/xpic_top/ir/VDD.
      - source
    * - ``xpic_beam``
      - ``VDD``
-     - 0.032% (0.38 mV)
-     - ``clkbuf_3_6_0_core_clk`` at (217.68, 1193.97)
+     - 0.034% (0.404 mV)
+     - ``clkbuf_leaf_316_core_clk`` at (24.551, 1088.92)
      - build/signoff/xpic_beam/report.json, checks.ir, drop/VDD
    * - ``xpic_beam``
      - ``VSS``
-     - 0.038% (0.461 mV)
-     - ``_29360_`` at (210.466, 1061.87)
+     - 0.029% (0.348 mV)
+     - ``_29083_`` at (185.272, 1198.51)
      - build/signoff/xpic_beam/report.json, checks.ir, drop/VSS
    * - ``xpic_top``
      - ``VDD``
-     - 0.120% (1.43 mV)
-     - ``load_slew11678`` at (2578.52, 1428.39)
+     - 0.098% (1.17 mV)
+     - ``load_slew11573`` at (2590.05, 1429.01)
      - build/signoff/xpic_top/report.json, checks.ir, drop/VDD
    * - ``xpic_top``
      - ``VSS``
-     - 0.105% (1.26 mV)
-     - ``_20758_`` at (866.069, 1425.33)
+     - 0.097% (1.17 mV)
+     - ``rebuffer12042`` at (2600.62, 1447.41)
      - build/signoff/xpic_top/report.json, checks.ir, drop/VSS
 
-The two levels together drop 0.151% (1.81 mV) on ``VDD`` and 0.143%
-(1.72 mV) on ``VSS``. The specification allots none of the 3% to the chip's
-grid. The measured drops leave 2.85% (34.19 mV of 36 mV) on ``VDD`` and 2.86%
-(34.28 mV) on ``VSS`` unused, and the chip's grid must stay within that from its
-supply to every point of the top's straps. Note that the drop along the straps
-themselves, which sign-off held ideal, falls in the chip's share.
+The two levels together drop 0.132% (1.58 mV) on ``VDD`` and 0.126%
+(1.52 mV) on ``VSS``. The specification allots none of the 3% to the chip's
+grid. These drops leave 2.87% (34.42 mV of 36 mV) on ``VDD`` and 2.87%
+(34.48 mV) on ``VSS`` unused, and the chip's
+grid must stay within that from its supply to every point of the top's
+straps. Note that the drop along the straps themselves, which sign-off held
+ideal, falls in the chip's share.
 
-The whole top draws 138.9 mW at the typical corner on the sign-off workload in
-mode ``func`` (115 mA at 1.20 V), each partition counted with its own run's
-27.33 mW (build/signoff/xpic_top/report.json, checks.power). The activity comes
+The partition draws 28.10 mW at the typical corner on the sign-off workload
+in mode ``func`` (build/signoff/xpic_beam/report.json, checks.power). The
+whole top draws 141.9 mW there (118 mA at 1.20 V), each partition counted with
+its own run's 28.10 mW (build/signoff/xpic_top/report.json, checks.power).
+The spare cells take 0.69 mW of it at the typical corner (make
+report-spares), and release 1.3's top drew 138.9 mW. The activity comes
 from a run without cell delays, so glitch power is left out. Only static drop
 was analysed. The block holds no decap cells, because the flow places plain
 fill cells only (flow/final.tcl).
@@ -304,31 +307,36 @@ clock ``test_clk`` (40 ns) drives all six pins.
    * - ``core_clk``
      - north, 1839.36
      - 6.45
-     - 18,104
+     - 18,318
    * - ``cfg_clk``
      - north, 1782.72
      - 20.0
-     - 93
+     - 95
    * - ``fb_clk0``
      - south, 464.16
      - 20.0, both edges
-     - 346
+     - 348
    * - ``fb_clk1``
      - south, 1318.56
      - 20.0, both edges
-     - 346
+     - 348
    * - ``fb_clk2``
      - south, 2172.96
      - 20.0, both edges
-     - 346
+     - 348
    * - ``fb_clk3``
      - south, 3027.36
      - 20.0, both edges
-     - 346
+     - 348
    * - ``test_clk`` (``shift``)
      - all six pins above
      - 40.0
-     - 19,581
+     - 19,805
+
+The counts include the spare flip-flops (doc/specification.rst, Spare cells),
+44 in each partition with two of them on ``fb_clk<b>``, and 40 in the top
+with two of them on ``cfg_clk``. They are balanced with the other registers
+and count in the insertion and skew below.
 
 The lane clocks and ``cfg_clk`` are asynchronous to ``core_clk`` and to each
 other. The figures below come from the project's flat timing of the current
@@ -350,48 +358,48 @@ section Clock skew).
      - mean late arrival slow, fast (ns)
      - the specification's limit (slow)
    * - ``core_clk``
-     - 1.996, 0.899
-     - 0.727, 0.330
-     - 1.736, 0.792
+     - 2.176, 0.926
+     - 0.644, 0.265
+     - 1.903, 0.830
      - insertion 5.9, skew 0.8
    * - ``cfg_clk``
-     - 1.219, 0.538
-     - 0.160, 0.076
-     - 1.214, 0.536
+     - 1.309, 0.568
+     - 0.153, 0.071
+     - 1.303, 0.565
      - none
    * - ``fb_clk0``
-     - 0.557, 0.244
-     - 0.086, 0.048
-     - 0.550, 0.232
+     - 0.573, 0.252
+     - 0.084, 0.048
+     - 0.564, 0.239
      - insertion 3.0, skew 0.5
    * - ``fb_clk1``
-     - 0.557, 0.245
-     - 0.086, 0.048
-     - 0.550, 0.232
+     - 0.572, 0.252
+     - 0.084, 0.048
+     - 0.563, 0.239
      - insertion 3.0, skew 0.5
    * - ``fb_clk2``
-     - 0.557, 0.245
-     - 0.086, 0.048
-     - 0.550, 0.232
+     - 0.573, 0.252
+     - 0.084, 0.048
+     - 0.564, 0.239
      - insertion 3.0, skew 0.5
    * - ``fb_clk3``
-     - 0.558, 0.245
-     - 0.086, 0.048
-     - 0.550, 0.232
+     - 0.574, 0.252
+     - 0.084, 0.048
+     - 0.565, 0.239
      - insertion 3.0, skew 0.5
    * - ``test_clk``
-     - 1.996, 0.899
-     - 1.526, 0.702
-     - 1.650, 0.752
+     - 2.176, 0.926
+     - 1.688, 0.723
+     - 1.806, 0.788
      - none
 
 For chip-level balancing, ``core_clk`` (transmit and DAC ports), ``cfg_clk``
 (register port) and ``test_clk`` (scan ports) count their port budgets from the
 mean arrival at the block's registers. Chip registers that exchange data with
 the block are therefore balanced to that mean, and any offset moves the port
-window by the same amount. Sign-off found the top's 393 ``core_clk``
-port registers within 0.101 ns of the mean at the slow corner and its 85
-``cfg_clk`` port registers within 0.005 ns (build/signoff/xpic_top/report.json,
+window by the same amount. Sign-off found the top's 394 ``core_clk``
+port registers within 0.133 ns of the mean at the slow corner and its 85
+``cfg_clk`` port registers within 0.006 ns (build/signoff/xpic_top/report.json,
 checks.clocks, port_skew).
 
 The lane inputs count from their clock's edge at the top's pin instead. The
@@ -495,10 +503,13 @@ nearest the mean). "Pin" counts from the clock's edge at the top's pin.
      -
      -
 
-Some of these windows have almost no margin left on the current build, so the
+Some of these windows have little margin left on the current build, so the
 chip must hold them exactly. The slacks below are the worst port paths listed
 in the flat reports (build/flat/func_slow.rpt, func_fast.rpt and
-shift_fast.rpt, current build).
+shift_fast.rpt, current build), which give the worst path of each clock and
+the paths into and out of the partitions. No output path is among the worst
+at the slow corner there, so the output row is sign-off's
+(build/signoff/xpic_top/report.json, checks.slack).
 
 .. list-table::
    :header-rows: 1
@@ -507,29 +518,29 @@ shift_fast.rpt, current build).
      - check
      - mode, corner
      - slack (ns)
-   * - ``dac_data[82]``
+   * - ``dac_data[93]``
      - output setup
      - ``func``, slow
-     - 0.004
-   * - ``fb_data3[6]``
+     - 0.536
+   * - ``fb_data1[14]``
      - input setup, worst lane
      - ``func``, slow
-     - 2.857
+     - 3.099
    * - ``reg_req``
      - input setup
      - ``func``, slow
-     - 6.096
-   * - ``scan_in[26]``
+     - 5.961
+   * - ``scan_in[28]``
      - input hold
      - ``func``, fast
-     - 0.039
-   * - ``scan_in[26]``
+     - 0.132
+   * - ``scan_in[15]``
      - input hold
      - ``shift``, fast
-     - 0.006
+     - 0.222
 
 The lane inputs' hold slack is not reported on its own. The worst hold path of
-each lane clock is an internal one, 0.471 ns at slow and 0.159 ns at fast.
+each lane clock is an internal one, 0.467 ns at slow and 0.159 ns at fast.
 
 Resets
 ------
@@ -643,19 +654,24 @@ synchronizers, and ``scan_en`` with ``test_mode`` forces the clock gates open.
    * - 24 to 27
      - top
      - ``core_clk``
-     - 830, 827, 829, 824
+     - 828, 828, 828, 826
    * - 28
      - top
      - ``cfg_clk``
      - 93
 
 Each level's lengths come from its scan stitching (build/xpic_beam/5_cts.log
-and build/xpic_top/5_cts.log). The table gives release 1.3's lengths, which
-hold 19,575 flip-flops in all, and its longest chain takes 830 shift cycles,
-33.2 us at 40 ns. The project's scan shift check (make check-scan) passed all
-29 chains with these lengths in release 1.3's release run
-(runs/release_1_3.rst). Only the shift is constrained. No capture mode with
-``test_mode`` at 1 and ``scan_en`` at 0 is timed.
+and build/xpic_top/5_cts.log of release 2.0). The chains hold 19,575
+flip-flops in all, and the longest takes 828 shift cycles, 33.1 us at 40 ns.
+The project's scan shift check (make check-scan) passed all 29 chains on the
+final netlists of release 2.0 (runs/respin_2_0.rst). Only the shift is
+constrained. No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is
+timed.
+
+The spare flip-flops (doc/specification.rst, Spare cells) are on no chain: 44
+in each partition and 40 in the top. A register bit that a metal-only ECO
+makes from one of them is neither controlled nor observed by scan, and the
+logic that it feeds loses that much stuck-at coverage.
 
 Keep-outs and routing layers
 ----------------------------
@@ -664,7 +680,7 @@ The top routes signals on Metal2 to TopMetal1 and carries its supply on
 TopMetal1 and TopMetal2 (signoff/xpic_top.limits.toml, section ``routing``,
 top layer TopMetal1 and top supply layer TopMetal2). Sign-off found no net
 above those layers (build/signoff/xpic_top/report.json, checks.routing),
-with 28,307 um of signal wire on TopMetal1 and none on
+with 25,206 um of signal wire on TopMetal1 and none on
 TopMetal2. Every layer from Metal1 to TopMetal2 is therefore in use over the
 block, and no routing layer is left free for the chip there. Chip signals
 route around the block.
@@ -696,7 +712,7 @@ chip needs its views only for a flat analysis or a check inside the top.
 - Its static drop is given under Supply. Its port budgets are in
   doc/constraints.rst, section Partition port budgets.
 - Its mean clock arrivals from its own pins, as sign-off measured them at the
-  slow corner, are 1.038 ns on ``core_clk`` and 0.506 ns on ``fb_clk``
+  slow corner, are 1.175 ns on ``core_clk`` and 0.519 ns on ``fb_clk``
   (build/signoff/xpic_beam/report.json, figures ``clock_arrival_*``).
 
 What the chip must still do
@@ -714,13 +730,15 @@ What the chip must still do
   layouts in place are the first.
 - Antenna at the block's pins. Sign-off found no net that breaks an antenna
   rule at either level (checks.antenna), with each net ending at the block's
-  pins. The kit's stricter antenna deck, run by hand on the top's GDS of
-  release 1.1, found none either (runs/release_1_1.rst). The top holds one
-  antenna diode, on the port net ``scan_in[17]`` (build/xpic_top/final.v,
-  release 1.1). The chip checks its nets into the top's pins and places any
-  diode they need on its side. Both abstracts give each pin's antenna
-  figures: the partition's for its 193 inputs and 113 outputs, the top's for
-  its 358 inputs (``ANTENNAGATEAREA``) and its outputs
+  pins. The kit's stricter antenna deck was last run by hand on the top's GDS
+  of release 1.1, and found none (runs/release_1_1.rst). The top holds 25
+  antenna diodes (build/xpic_top/final.v, current build): one on the port net
+  ``scan_in[17]``, and one at the band's edge on each of the 24 partition scan
+  inputs, which the top's port buffers drive across the band
+  (flow/global_route.tcl). The chip checks its nets into the top's pins and
+  places any diode they need on its side. Both abstracts give each pin's
+  antenna figures: the partition's for its 193 inputs and 113 outputs, the
+  top's for its 358 inputs (``ANTENNAGATEAREA``) and its outputs
   (``ANTENNADIFFAREA``).
 - Seal ring and pads. The GDS is streamed without a seal ring (Makefile,
   section GDS), and the top's netlist holds no pad or I/O cell
@@ -763,7 +781,9 @@ What was run for these notes
 
 We read the current build's final DEFs, the partition's abstract LEF, the
 scan stitching logs, the flat timing reports in both modes at the slow and
-fast corners, and the report.json of the whole sign-off run of each level on
-the current build. ``make handoff`` and ``make check-handoff`` were run on the
-same databases. No chip-level timing with the top's Liberty views, no dynamic
-IR analysis and no analysis of clock skew between the six pins in ``shift`` was made.
+fast corners, and the report.json of each level's whole sign-off in release
+2.0's release run (runs/release_2_0.rst). The same run wrote the hand-off
+views and manifests (``make handoff``) and read them back (``make
+check-handoff``). No chip-level timing with the top's
+Liberty views, no dynamic IR analysis and no analysis of clock skew between
+the six pins in ``shift`` was made.

@@ -75,3 +75,17 @@ bench_1_3 time alone,both,signoff --only bench on an idle machine,,,,,,,dc39a5e,
 ci_time_4 first,both,CI rehearsal alone from a fresh clone on the replacement machine,,,,,,,08c94c9,failed in 428 s at the floorplan check: no module named tkinter (python3-tk not installed by .ci/run)
 ci_time_4,both,CI rehearsal alone from a fresh clone on the replacement machine,,,,,,,0988e22,green in 864 s (limit 1800 s)
 release_1_3 confirmation,both,make signoff alone from a clean checkout on the replacement machine,0.256,,0.119,,0,,0988e22,SIGNOFF PASS xpic_beam (31) and xpic_top_session (34; frozen; faults 13 of 13; record) in 2859 s; 10 project checks pass; final DEF and netlist digests of every level equal to the release run's; bench 24.1 / 34.8 s
+respin_2_0 islands A,xpic_beam,global route,,,,1,,,56edfa0,working tree after this commit; first islands (19 cells); one Metal4 edge one track over the margin at 554.4 756.0 beside the island at 586 780 in the LMS column (local density 0.77)
+respin_2_0 islands B,xpic_beam,final,0.363,0,0.049,0,0,507388,afb600f,island at 606 780; routed utilization 66.9%
+respin_2_0 islands A,xpic_top,global route,-0.354,-2.052,0.080,0,,,afb600f,co-beam islands at 1480 and 1625 inside the multiplier array; route entry check stopped it; nets beside the islands detoured to 480 and 700 um
+respin_2_0 no islands,xpic_top,global route,0.074,0,0.016,0,,,afb600f,experiment: the same top without islands
+respin_2_0 islands B,xpic_top,global route,0.054,0,0.074,0,,,afb600f,experiment: co-beam islands in the band's bottom and top rows (with the first partition)
+respin_2_0 islands B2,xpic_top,global route,,,,1,,,afb600f,working tree after this commit; 21-cell islands; one Metal4 edge over at 2757.6 1440.0 beside the island at 2730 1487 over partition 3's deskew pins
+respin_2_0 islands C1,xpic_top,global route,,,,2,,,afb600f,working tree after this commit; islands under the weight store at 1525 (2800 3060 3310); two Metal3 edges over at the channel above partition 3's deskew pins
+respin_2_0 islands C2,xpic_top,global route,-0.092,-0.545,0.062,0,,,afb600f,working tree after this commit; experiment: 2730 at 1525; weight store address paths to the SRAM lost 0.36 ns beside the islands at the SRAM's pin edge
+respin_2_0 channel reserve,xpic_top,global route,,,,2236,,,afb600f,working tree after this commit; experiment: no routing reserve in the channels by region adjustment; discarded
+respin_2_0 islands D,xpic_top,final,0.035,0,0.103,0,0,469848,40c5ed0,islands under the weight store at 1487 (2660 2990 3310); ECO stage took setup at the sign-off corners from -0.038 to +0.035 ns (dac_data[38]); flat setup +0.109 ns hold +0.037 ns; pins moved from release 1.3's
+respin_2_0 islands X5,xpic_top,final,0.073,0,0.117,0,0,461150,c60b933,islands at 2990 and 3310 under the store and 2540 1668; route repair 0.20 ns and ECO aim 0.15 ns; sign-off setup -0.100 to +0.073 ns by the ECO stage; flat +0.117 ns; sign-off antenna failed on three u_beam0 scan-input nets
+respin_2_0 diodes,xpic_top,final,0.154,0,0.126,0,0,462237,bcefaf4,diode on each partition scan input; ECO stage -0.011 to +0.154 ns; flat setup +0.154 ns hold +0.037 ns; core_clk skew 0.644 ns
+respin_2_0 signoff beam,xpic_beam,signoff,0.466,0,0.052,,0,507959,bcefaf4,SIGNOFF PASS (30 checks); power 28.10 mW; recorded
+respin_2_0 signoff top,xpic_top,signoff,0.288,0,0.140,,0,462237,bcefaf4,SIGNOFF FAIL on parasitics power and ir only: 24 diode nets named with bus brackets lost their parasitics; faults 13 of 13; renamed in 656c349 and the three checks run again (power 141.87 mW); recorded
