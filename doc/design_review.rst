@@ -372,7 +372,8 @@ muted beam's word exactly zero for any sample and weight.
      - medium
      - Mute sequences in the test patch, with the model extended and every
        DAC word compared, and seen to fail on RTL with the capture moved.
-     - bench sequences of the mute (eco/beam_mute/tb.patch)
+     - bench sequences of the mute (tb/xpic_tb.sv, runs ``handshake`` and
+       ``enable`` with ``+mute``)
    * - E5
      - ``mute`` shares ``CTRL`` with ``enable``, ``lms_enable`` and
        ``start_page``: writing 0x10 to mute beam 0 while running clears
