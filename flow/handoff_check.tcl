@@ -135,7 +135,8 @@ compare_pins $liberty [liberty_pins $model] $ports "the netlist"
 
 # PARASITICS
 # A driver may lack parasitics only where its net reaches no other pin or
-# port: an unused output of a partition has no wire to extract.
+# port, or where it has no net at all: an unused output of a partition and
+# a spare cell's open output have no wire to extract.
 read_spef $spef
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set counts {}
@@ -158,7 +159,7 @@ foreach line [split $annotation \n] {
     set pin [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $pin]
-  if { [llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1 } {
+  if { [llength $net] == 0 || ([llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1) } {
     incr unloaded
   } else {
     fault "$spef has no parasitics for the net of $name"
