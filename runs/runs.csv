@@ -89,3 +89,5 @@ respin_2_0 islands X5,xpic_top,final,0.073,0,0.117,0,0,461150,c60b933,islands at
 respin_2_0 diodes,xpic_top,final,0.154,0,0.126,0,0,462237,bcefaf4,diode on each partition scan input; ECO stage -0.011 to +0.154 ns; flat setup +0.154 ns hold +0.037 ns; core_clk skew 0.644 ns
 respin_2_0 signoff beam,xpic_beam,signoff,0.466,0,0.052,,0,507959,bcefaf4,SIGNOFF PASS (30 checks); power 28.10 mW; recorded
 respin_2_0 signoff top,xpic_top,signoff,0.288,0,0.140,,0,462237,bcefaf4,SIGNOFF FAIL on parasitics power and ir only: 24 diode nets named with bus brackets lost their parasitics; faults 13 of 13; renamed in 656c349 and the three checks run again (power 141.87 mW); recorded
+release_2_0 first run,both,make signoff alone from a clean checkout,0.288,,0.140,,0,,41cada9,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record) in 2628 s; check-handoff failed on the spare cells' open outputs (read-back rule); 9 of 10 project checks pass
+release_2_0,both,make signoff alone from a clean checkout,0.288,,0.140,,0,,e89329c,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record) in 2442 s; 10 project checks pass; final DEF and netlist digests equal to the first run's and the recorded build's; bench 21.5 / 25.1 s
