@@ -770,6 +770,11 @@ and the top, whose cells take 461,699 um2 with 142,669 um2 of SRAMs in
 906,523 um2 (66.7%), would rise to 68.2%. The top's recovered 9,426 um2 is
 therefore left as room in the band.
 
+In release 2.0 the outline is unchanged. With the spare cells, the
+partition's routed cells take 507,959 um2 (67.0% of its core) and the top's
+462,237 um2 (66.7% of the band), measured by make check-utilization on the
+release run's databases.
+
 Partition
 ~~~~~~~~~
 
