@@ -274,3 +274,24 @@ green in 864 s (14.4 minutes). Per step in tools/ci_steps_4.csv:
 
 The machine's load peaked at 14.3 cores and averaged 5.6. The new machine is
 faster for layout and slower for the bench's simulation (runs/bench_1_3.rst).
+
+Release 2.0
+-----------
+
+Release 2.0 has no ECO level, so the test command runs sign-off's function
+checks on the partition and on the top configuration, and the flow builds
+both levels once. A rehearsal of commit e89329c alone, from a fresh clone
+beside the locked files with HOME and the build folder empty, was green in
+708 s (11.8 minutes). Per step in tools/ci_steps_5.csv:
+
+.. code-block:: text
+
+   check-function-beam   lock, design, bench, coverage, mutants   3 to 298 s
+   check-function-top    lock, design, bench, coverage, mutants   3 to 414 s
+   ci-flow               both levels to final databases            3 to 405 s
+   check-floorplan       spare cells, and the case without an island  406 to 411 s
+   early, route checks, eq, scan, gray, flat                      411 to 530 s
+   check-mtbf            174 s
+   closing count         checks: 5 passed, 0 failed
+
+The machine's load peaked at 14.5 cores and averaged 6.6.

@@ -91,3 +91,4 @@ respin_2_0 signoff beam,xpic_beam,signoff,0.466,0,0.052,,0,507959,bcefaf4,SIGNOF
 respin_2_0 signoff top,xpic_top,signoff,0.288,0,0.140,,0,462237,bcefaf4,SIGNOFF FAIL on parasitics power and ir only: 24 diode nets named with bus brackets lost their parasitics; faults 13 of 13; renamed in 656c349 and the three checks run again (power 141.87 mW); recorded
 release_2_0 first run,both,make signoff alone from a clean checkout,0.288,,0.140,,0,,41cada9,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record) in 2628 s; check-handoff failed on the spare cells' open outputs (read-back rule); 9 of 10 project checks pass
 release_2_0,both,make signoff alone from a clean checkout,0.288,,0.140,,0,,e89329c,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record) in 2442 s; 10 project checks pass; final DEF and netlist digests equal to the first run's and the recorded build's; bench 21.5 / 25.1 s
+ci_time_5,both,CI rehearsal alone from a fresh clone,,,,,,,e89329c,green in 708 s (limit 1800 s)
