@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 48000
+cells = 24000
 
 [timing]
 max_delay_ns = 5.0
