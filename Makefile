@@ -543,7 +543,8 @@ check-reset-x:
 
 # MTBF
 # The constants come from the cell decks, the resolution times from the
-# routed chip at the slow corner.
+# routed chip at the slow corner. The table is written to doc/mtbf.rst with
+# the digests of the netlists and parasitics that it was measured on.
 MTBF_INPUTS := build/$(PARTITION)/final.v $(call parasitics,$(PARTITION)) $(RELEASE_TOP)/final.v $(call parasitics,$(TOP))
 
 check-mtbf: $(MTBF_INPUTS)
@@ -553,7 +554,8 @@ check-mtbf: $(MTBF_INPUTS)
 	  PARTITION_NETLIST=build/$(PARTITION)/final.v PARTITION_SPEF=build/$(PARTITION)/parasitics/slow.spef \
 	  LIBS="$(CELL_LIB_slow) $(SRAM_LIBS_slow)" CROSSINGS=scripts/mtbf/crossings.csv OUT=build/mtbf/resolution_slow.csv \
 	  $(PNR_TOOL) scripts/mtbf/resolution.tcl > build/mtbf/resolution_slow.log 2>&1 || { tail -30 build/mtbf/resolution_slow.log; exit 1; }
-	python3 scripts/mtbf/table.py build/mtbf/constants.json build/mtbf/resolution_slow.csv
+	python3 scripts/mtbf/table.py build/mtbf/constants.json build/mtbf/resolution_slow.csv doc/mtbf.rst \
+	  $(RELEASE_TOP)/final.v build/$(PARTITION)/final.v $(RELEASE_TOP)/parasitics/slow.spef build/$(PARTITION)/parasitics/slow.spef
 
 # Equivalence of each level's final netlist with its RTL
 check-eq: build/$(PARTITION)/final.v $(RELEASE_TOP)/final.v
