@@ -383,6 +383,17 @@ muted beam's word exactly zero for any sample and weight.
      - The documents say that ``mute`` is changed by a read-modify-write of
        ``CTRL`` (and ``lms_enable`` by one of ``BEAM_CTRL``).
      - doc/interface.rst, doc/integration.rst
+   * - E6
+     - E1's wait is up to about 262 cycles short. ``TX_FRAME`` holds the
+       frame of the next transfer, so a header that returns at an age of
+       ``ROUND_TRIP`` late in its frame has its window judged up to about 262
+       cycles after ``TX_FRAME`` reaches F + ``ROUND_TRIP`` + 2, later than
+       a host that reads that value and then writes ``BEAM_CTRL`` can act.
+     - medium
+     - doc/integration.rst: wait until ``TX_FRAME`` reaches F +
+       ``ROUND_TRIP`` + 3.
+     - an integration rule; found by reading the dwell scheduler and the LMS
+       against the rule, and not simulated
 
 Findings of the release 1.3 bench
 ---------------------------------

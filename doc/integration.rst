@@ -574,6 +574,7 @@ inside the partitions. The figures are the specification's (section Resets).
 The chip must guarantee the following.
 
 - The clock of a domain runs while its reset is low.
+- Every clock runs during each reset's minimum length.
 - Each reset stays low for at least its minimum length.
 - At power-up the outputs are undefined until four ``core_clk`` cycles after
   ``core_rst_n`` falls, so the chip asserts ``core_rst_n`` before it uses any
@@ -602,10 +603,12 @@ main taps away from the channel. The host must therefore:
 - clear ``lms_enable`` in beam b's ``BEAM_CTRL`` before it sets ``mute[b]``;
 - after it clears ``mute[b]``, read ``TX_FRAME`` (value F) once ``reg_ack`` of
   that write has risen, and set that ``lms_enable`` again only when
-  ``TX_FRAME`` has reached F + ``ROUND_TRIP`` + 2. A window is judged when its
+  ``TX_FRAME`` has reached F + ``ROUND_TRIP`` + 3. A window is judged when its
   correlation ends, one frame and about 262 cycles after its header returns,
-  and a header may return at an age of ``ROUND_TRIP`` frames, so the frame of
-  the unmute and the one before it could otherwise still step the taps;
+  a header may return at an age of ``ROUND_TRIP`` frames, and ``TX_FRAME``
+  holds the frame of the next transfer, so a window of the frame of the
+  unmute or the one before it can be judged up to about 262 cycles after
+  ``TX_FRAME`` reaches F + ``ROUND_TRIP`` + 2;
 - change ``lms_enable`` by a read-modify-write of ``BEAM_CTRL``, which also
   holds ``step_shift``;
 - keep lane b running and framed while the beam is muted. The deskew stage
@@ -621,10 +624,13 @@ A new session without a core reset
 The partitions keep the last dwell report across a disable of transmit, and
 only a core reset clears it. When ``CTRL.enable`` rises, the dwell scheduler
 sends every partition a report that allows no window, which replaces the kept
-one (specification, section Feedback pointer and d(F)). A returning frame of
-the last session is therefore never used in the new session's hold-off, even
-where its number repeats, and the host needs no step of its own between
-sessions.
+one (specification, section Feedback pointer and d(F)). A frame of the last
+session whose header returns in the new session's hold-off is therefore never
+used, even where its number repeats, and with ``ROUND_TRIP`` at least the real
+round trip none returns after the hold-off. The host needs no step of its own
+between sessions. The session report also cancels a window of the frame that it
+repeats; an older window of the last session that is still correlating at the
+enable is judged on its own report, with the dwell that sent it.
 
 Scan
 ----

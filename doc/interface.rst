@@ -159,7 +159,8 @@ pin flip-flop would cost its one-cycle lead over ``core_rst_n``.
    * - ``core_mem_off``
      - in
      - 1
-     - SRAM enables off, one cycle ahead of ``core_rst_n``
+     - SRAM enables off, one cycle ahead of ``core_rst_n``; falls no later
+       than ``core_rst_n`` rises
    * - ``beam_in_valid``
      - in
      - 1
@@ -207,7 +208,8 @@ pin flip-flop would cost its one-cycle lead over ``core_rst_n``.
    * - ``dw_pf_dwell``, ``dw_pf_bank``, ``dw_pf_frame``
      - in
      - 5, 1, 16
-     - dwell to load, bank to load, switch frame (new epoch)
+     - dwell to load, bank to load, switch frame (new epoch); read only in
+       the cycle of ``dw_pf_req``
    * - ``dw_pf_busy``
      - out
      - 1
@@ -256,7 +258,8 @@ pin flip-flop would cost its one-cycle lead over ``core_rst_n``.
    * - ``dsk_abort``
      - in
      - 1
-     - drop the partial pilot window, a one-cycle pulse
+     - drop the partial pilot window, a one-cycle pulse at least two cycles
+       after the last ``dsk_pop``
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -288,7 +291,8 @@ Register map
 ------------
 
 Addresses are word addresses on ``reg_addr``. An address that is not listed
-reads as 0 and ignores writes. Every access is acknowledged.
+reads as 0 and ignores writes. Bits outside a register's fields read 0 and
+ignore writes. Every access is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +328,9 @@ Top registers
      - ``CTRL``
      - RW
      - 0
-     - 0 ``enable``; 1 ``lms_enable``; 2 ``start_page``; 7:4 ``mute``, beam b
-       at bit 4 + b
+     - 0 ``enable``; 1 ``lms_enable`` (while 0, every window is reported
+       with ``dw_fb_use`` low); 2 ``start_page``; 7:4 ``mute``, beam b at
+       bit 4 + b
    * - 0x0002
      - ``START_FRAME``
      - RW
@@ -345,7 +350,7 @@ Top registers
    * - 0x0005
      - ``STATUS``
      - R, W1C
-     - 0
+     - 0x8
      - 0 transmit page; 1 feedback page; 2 switch busy; 3 hold-off; 4
        running; 11:8 ``lane_unaligned`` (sticky); 12 ``frame_mismatch``
        (sticky); 13 ``refused`` (sticky); 14 ``prefetch_late`` (sticky)
@@ -361,8 +366,8 @@ Top registers
      - 15:0 FPF
 
 ``running`` is 1 from the moment ``tx_ready`` may rise after ``enable`` until
-``enable`` is cleared or the core is reset. Writing 1 to a sticky bit of
-``STATUS`` clears it.
+two cycles after ``enable`` is cleared, or until the core is reset. Writing 1
+to a sticky bit of ``STATUS`` clears it.
 
 Beam mute
 ~~~~~~~~~
@@ -427,9 +432,11 @@ Partition registers
    * - 0x002
      - ``BEAM_STATUS``
      - R, W1C
-     - 0
-     - 0 lane restart seen (sticky); 1 window dropped (sticky); 2
-       prefetch late (sticky)
+     - 0x1
+     - 0 lane restart seen (sticky); 1 window dropped: a partial window, or
+       a completed one that found both windows held (sticky); 2 prefetch
+       late: a sample arrived tagged for the bank that a prefetch was still
+       loading, and its output is not defined (sticky)
    * - 0x003
      - ``UPDATES``
      - R

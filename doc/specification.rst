@@ -116,7 +116,9 @@ Slots and the transmit word
 
 A core slot is 4 ``core_clk`` cycles. ``tx_ready`` is high in exactly one cycle
 of each slot while the top is running (see the dwell scheduler), and low at all
-other times. A transfer is a cycle with ``tx_valid`` and ``tx_ready`` both
+other times. After a write that clears ``enable``, made in cycle w, ``tx_ready``
+can still be high in cycle w + 1 or w + 2; a transfer then is processed and
+sent as usual. A transfer is a cycle with ``tx_valid`` and ``tx_ready`` both
 high. A slot without a transfer carries no sample: nothing is shifted into any
 FIR, no DAC word is produced for it, and the frame count does not advance.
 
@@ -270,9 +272,10 @@ Frames and dwells
 -----------------
 
 A frame is 256 transferred samples. The transmit frame count (TFN, 16 bits)
-advances at sample 0 of each frame. The first transfer after ``CTRL.enable`` is
-set is sample 0 of frame ``START_FRAME``, so the frame count and the modulator's
-frames share one origin.
+advances with the last sample of each frame, so it holds the frame of the next
+transfer (in a pause after the last sample of frame G it is G + 1). The first
+transfer after ``CTRL.enable`` is set is sample 0 of frame ``START_FRAME``, so
+the frame count and the modulator's frames share one origin.
 
 Dwell schedule
 ~~~~~~~~~~~~~~
@@ -306,13 +309,14 @@ page ``CTRL.start_page`` and TFN to ``START_FRAME``. The first dwell's taps and
 weights are loaded into bank 0 before ``tx_ready`` first rises, and bank tag 0
 is used for that dwell.
 
-At sample 0 of frame G, the pointer works out the dwell of frame G+1. If frame
-G+1 starts a new entry (the current entry ends with frame G, or G+1 is the
-armed page-switch frame), the top reads that entry and requests a prefetch:
-every partition loads the dwell's tap line into the shadow bank, and the top
-loads the dwell's weight line into its shadow weight bank. At sample 0 of frame
-G+1 the bank tag is inverted. A prefetch therefore has one frame (at least 1,024
-cycles) to complete. A prefetch that is still running at the switch sets
+When the last sample of frame G-1 has been transferred, the pointer works out
+the dwell of frame G+1. If frame G+1 starts a new entry (the current entry ends
+with frame G, or G+1 is the armed page-switch frame), the top reads that entry
+and requests a prefetch: every partition loads the dwell's tap line into the
+shadow bank, and the top loads the dwell's weight line into its shadow weight
+bank. With the last sample of frame G the bank tag is inverted, so sample 0 of
+frame G+1 carries the new tag. A prefetch therefore has about one frame (over
+1,000 cycles) to complete. A prefetch that is still running at the switch sets
 ``STATUS.prefetch_late``.
 
 Page switch
@@ -321,14 +325,16 @@ Page switch
 Writing ``PAGE_SWITCH`` arms a page switch at frame S: the transmit pointer moves
 to entry 0 of the other page at frame S, wherever it is in its current entry.
 The same value is kept for the feedback pointer, which moves to the other page
-when its own frame reaches S. From the write until the feedback pointer has
-moved, ``PAGE_SWITCH.busy`` is 1, and a further write to ``PAGE_SWITCH`` is
-refused (not made, and ``STATUS.refused`` is set). A switch frame that is less
-than two frames ahead of TFN when written is taken when the 16-bit frame count
-next reaches it.
+when its own frame reaches S after the transmit pointer has moved there. From
+the write until the feedback pointer has moved, ``PAGE_SWITCH.busy`` is 1, and
+a further write to ``PAGE_SWITCH`` is refused (not made, and ``STATUS.refused``
+is set). A switch frame that is less than two frames ahead of TFN when written
+is taken when the 16-bit frame count next reaches it. An armed switch is kept
+across a disable and taken when the next session's TFN reaches S.
 
 The host writes only a page that neither pointer is using. A schedule write to
-a page in use by either pointer is refused.
+a page in use by either pointer is refused. While transmit is disabled neither
+pointer uses a page.
 
 Feedback pointer and d(F)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,8 +345,12 @@ was active when frame F was sent, to the partitions.
 
 - On the rising edge of ``CTRL.enable`` and after a core reset, FPF is set to
   ``START_FRAME`` at entry 0 of the start page, and the LMS hold-off starts.
-  During the hold-off (``ROUND_TRIP`` frames of TFN) returning frame numbers are
-  ignored and no window is used.
+  The hold-off lasts while fewer than ``ROUND_TRIP`` frames, at its current
+  value, have been sent since the enable, so it ends with the last sample of
+  frame ``START_FRAME + ROUND_TRIP - 1``. During the hold-off returning frame
+  numbers are ignored, so no window whose header returns then is used. While
+  transmit is disabled the pointer ignores returning headers and sends no
+  report.
 - After the hold-off, when the aligned feedback delivers the header of frame F,
   the pointer advances from FPF to F through the schedule (an entry at a time
   where possible) and then reports ``dw_fb_valid`` with ``dw_fb_frame`` = F and
@@ -358,7 +368,7 @@ was active when frame F was sent, to the partitions.
   therefore leaves FPF within the round trip of TFN, and frame numbers never
   alias across the 16-bit wrap.
 - The pointer moves to the other page when FPF reaches the page-switch frame
-  kept for it.
+  kept for it, after the transmit pointer has moved there.
 
 Feedback path
 -------------
@@ -491,8 +501,9 @@ to the last write.
 A window is used only if all of these hold; otherwise it is counted in
 ``SKIPPED`` and the line is not written:
 
-- the partition received ``dw_fb_valid`` with ``dw_fb_frame`` = F and
-  ``dw_fb_use`` high before the window's correlation ended;
+- the last report of frame F that the partition held when the window's
+  header arrived or received after it, before the correlation ended, has
+  ``dw_fb_use`` high;
 - ``BEAM_CTRL.lms_enable`` is 1;
 - the line's pending flag is 0;
 - the line's epoch E is not ahead of TFN: ``age(E)`` is below 65,534;
@@ -631,14 +642,15 @@ window. The synchronized core reset drives the partitions' ``core_rst_n`` pins.
 With ``test_mode`` at 1 every reset synchronizer is bypassed and the port
 drives its domain directly.
 
-The core reset reaches the logic four ``core_clk`` cycles after
-``core_rst_n`` falls, and the outputs are not defined before that, also at
-power-up. The clock of a domain must run while its reset is low. No port accepts a
-transfer while the logic behind it is in reset: ``tx_ready`` and ``reg_ack`` are
-low and lane samples are dropped. Note that an access which the core made
-before its reset may still be acknowledged until the core's reset state has
-crossed to ``cfg_clk``, that is up to 4 ``core_clk`` cycles plus 5 ``cfg_clk``
-cycles after ``core_rst_n`` falls.
+The core reset reaches the logic four ``core_clk`` cycles after ``core_rst_n``
+falls, and the outputs are not defined before that, also at power-up. The clock
+of a domain must run while its reset is low. Every clock runs during each
+reset's minimum length. No port accepts a transfer while the logic behind it is
+in reset: ``tx_ready`` and ``reg_ack`` are low and lane samples are dropped.
+Note that an access which the core made before its reset may still be
+acknowledged until the core's reset state has crossed to ``cfg_clk``, that is
+up to 4 ``core_clk`` cycles plus 5 ``cfg_clk`` cycles after ``core_rst_n``
+falls.
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +670,9 @@ cycles after ``core_rst_n`` falls.
      - 16 ``core_clk`` cycles
    * - ``fb_rst_n<b>``
      - Clears lane b's write side and, through a synchronizer, its read side.
-       The lane discards samples to its next header and reports a restart. All
-       four partitions then drop their partial windows and the lanes realign.
+       The lane's deskew buffer is kept. The lane discards samples to its next
+       header and reports a restart unless it is already discarding. All four
+       partitions then drop their partial windows and the lanes realign.
      - 4 ``fb_clk`` cycles
    * - ``cfg_rst_n``
      - Clears the ``cfg_clk`` side of the register port and, through a
@@ -793,9 +806,9 @@ Each SRAM's read data is registered in flip-flops at its pins with no logic
 before them, because the read takes 5.15 ns of the 6.45 ns cycle at the slow
 corner. SRAM inputs need hold padding of up to about 1.4 ns at the slow corner.
 
-The partition routes signals on Metal1 to Metal5. Its power grid is Metal1
-rails and TopMetal1 straps, with Metal5 stripes over the SRAMs' Metal4 supply
-pins, and its supply pins are on TopMetal1.
+The partition routes signals on Metal2 to Metal5. Its power grid is Metal1
+rails and TopMetal1 straps, which cross the SRAMs' Metal4 supply pins and join
+them through a via stack, and its supply pins are on TopMetal1.
 
 Top
 ~~~
