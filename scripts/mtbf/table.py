@@ -121,7 +121,11 @@ def load_resolution(path, crossings):
         key = (row["crossing"], row["instance"])
         if key not in found or resolution < found[key]["resolution"]:
             found[key] = {"resolution": resolution, "bit": row["bit"], "cell": row["cell"], "clock": row["clock"],
-                          "path": number(row["stage to stage (ns)"], where)}
+                          "path": number(row["stage to stage (ns)"], where),
+                          "setup": number(row["setup (ns)"], where),
+                          "uncertainty": number(row["uncertainty (ns)"], where),
+                          "skew": number(row["capture clock arrival (ns)"], where)
+                          - number(row["launch clock arrival (ns)"], where) + number(row["reconvergence (ns)"], where)}
     return found
 
 
@@ -160,7 +164,7 @@ def rst_table(rows):
 
 # The table as a generated document, with the digests of the databases that
 # it was measured on.
-def write_document(output, inputs, constants, cells, rows, weakest, together, count):
+def write_document(output, inputs, constants, cells, rows, bits, weakest, together, count):
     def paragraph(words):
         return textwrap.wrap(words, 76) + [""]
 
@@ -178,6 +182,11 @@ def write_document(output, inputs, constants, cells, rows, weakest, together, co
     text += [""]
     text += paragraph(f"The weakest crossing instance is the {weakest}. All {count} crossing instances together "
                       f"come to {together} years. The target is {TARGET_YEARS:,.0f} years for every crossing.")
+    text += paragraph("The resolution time of the weakest instance of each crossing breaks down as follows: the "
+                      "period less the stage-to-stage path, the second stage's setup and the clock uncertainty, "
+                      "plus the clock skew between the two stages and the reconvergence credit.")
+    text += rst_table(bits)
+    text += [""]
     text += paragraph("The resolution times were measured on these netlists and parasitics:")
     text += rst_table([["file", "SHA-256, first 12 digits (SPEF without its date line)"]]
                       + [[f"``{path}``", digest(path)] for path in inputs])
@@ -221,6 +230,8 @@ def main():
     rows = [["crossing", "instance", "destination clock", "T (ns)", "λ (1/s)", "t_a (ns)", "t_a for 1,000 years (ns)",
              "MTBF (years)", "routed cell, constants of"]]
     weakest = None
+    bits = [["crossing", "instance", "bit", "period (ns)", "stage to stage (ns)", "setup (ns)", "uncertainty (ns)",
+             "skew and reconvergence (ns)", "t_a (ns)"]]
     for (name, instance), result in measured.items():
         crossing = crossings[name]
         cell_name = min(cells, key=lambda cell: mtbf_log_seconds(cells[cell], crossing["period"], crossing["rate"],
@@ -247,11 +258,15 @@ def main():
     print("worst instance of each crossing")
     for name, (instance, log_years, resolution, needed) in worst.items():
         print(f"{name:42s} {instance:8s} t_a {resolution:6.3f} ns, needs {needed:6.3f} ns, {years_text(log_years)} years")
+        result = measured[(name, instance)]
+        bits.append([name, f"``{instance}``", result["bit"] if result["bit"] != "-" else "one bit", f"{crossings[name]['period']:.2f}", f"{result['path']:.3f}",
+                     f"{result['setup']:.3f}", f"{result['uncertainty']:.3f}", f"{result['skew']:.3f}",
+                     f"{result['resolution']:.3f}"])
     print()
     together = years_text(math.log10(1 / total_rate / YEAR)) if total_rate > 0 else "more than 1e300"
     print(f"all {len(measured)} crossing instances together: {together} years")
     if output:
-        write_document(output, inputs, constants, cells, rows, weakest[1], together, len(measured))
+        write_document(output, inputs, constants, cells, rows, bits, weakest[1], together, len(measured))
         print(f"table written to {output}")
     if failures:
         for failure in failures:
