@@ -118,33 +118,8 @@ the partition's), the top's functional constraints and the slow Liberty, with
 clocks propagated through both levels' trees. Every synchronizer of the chip
 must belong to a crossing below, and every crossing must have a measured path
 in each instance of its level. A Gray pointer is one crossing, with the
-resolution time of its weakest bit, and the weakest bit of each pointer
-breaks down as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - synchronizer bit
-     - period (ns)
-     - stage to stage (ns)
-     - setup (ns)
-     - uncertainty (ns)
-     - skew and reconvergence (ns)
-     - t_a (ns)
-   * - write pointer bit 2, ``core_clk``
-     - 6.45
-     - 0.380
-     - 0.345
-     - 0.194
-     - −0.037
-     - 5.494
-   * - read pointer bit 2, ``fb_clk``
-     - 20
-     - 0.415
-     - 0.345
-     - 0.600
-     - −0.029
-     - 18.611
+resolution time of its weakest bit. doc/mtbf.rst breaks down the resolution
+time of the weakest instance of each crossing.
 
 Crossings
 ---------
@@ -152,12 +127,11 @@ Crossings
 λ is an upper bound on the mean rate of change, derived from the design
 rather than from expected traffic. A Gray pointer changes one bit per
 update, so the pointer's rate is that of its bits together. Lane crossings
-are measured in each of the four partition instances and listed with the
-weakest, and all four lie within 1 ps of each other. The MTBF uses the
-constants of the weaker of the two characterized cells. The last column but
-one gives the resolution time that 1,000 years would need. The figures are
-those of ``make check-mtbf`` on the routed databases of the closure run
-(runs/closure_1.rst).
+are measured in each of the four partition instances. The MTBF uses the
+constants of the weaker of the two characterized cells. The resolution time, the resolution time that 1,000
+years would need and the MTBF of every crossing instance are in
+doc/mtbf.rst, which ``make check-mtbf`` writes from the routed databases
+together with their digests.
 
 .. list-table::
    :header-rows: 1
@@ -166,92 +140,55 @@ those of ``make check-mtbf`` on the routed databases of the closure run
      - from, to
      - λ (1/s) and bound
      - stages
-     - t_a (ns)
-     - t_a for 1,000 years (ns)
-     - MTBF (years)
    * - elastic buffer write pointer (Gray)
      - ``fb_clk``, ``core_clk``
      - 50e6, at most one write per ``fb_clk`` cycle
      - 2
-     - 5.494
-     - 4.388
-     - 1.2e7
    * - elastic buffer read pointer (Gray)
      - ``core_clk``, ``fb_clk``
      - 155e6, at most one read per ``core_clk`` cycle
      - 2
-     - 18.611
-     - 4.388
-     - 3.0e55
    * - lane reset state
      - ``fb_clk``, ``core_clk``
      - 25e6, two changes per lane reset of at least 4 ``fb_clk`` cycles
      - 2
-     - 5.529
-     - 4.306
-     - 3.2e7
    * - core reset state
      - ``core_clk``, ``fb_clk``
      - 19.4e6, two changes per core reset of at least 16 ``core_clk`` cycles
      - 2
-     - 18.613
-     - 4.143
-     - 2.4e56
    * - core reset state
      - ``core_clk``, ``cfg_clk``
      - 19.4e6, as above
      - 2
-     - 18.689
-     - 4.143
-     - 4.7e56
    * - configuration reset state
      - ``cfg_clk``, ``core_clk``
      - 25e6, two changes per reset of at least 4 ``cfg_clk`` cycles
      - 2
-     - 5.542
-     - 4.306
-     - 3.6e7
    * - register request toggle
      - ``cfg_clk``, ``core_clk``
      - 25e6, one change per access, and an access waits for the acknowledge
        to pass two ``cfg_clk`` stages
      - 2
-     - 5.547
-     - 4.306
-     - 3.8e7
    * - register acknowledge toggle
      - ``core_clk``, ``cfg_clk``
      - 25e6, one change per request toggle
      - 2
-     - 18.693
-     - 4.173
-     - 3.7e56
    * - ``core_rst_n`` port (both edges)
      - outside, ``core_clk``
      - 19.4e6, reset of at least 16 ``core_clk`` cycles
      - 2
-     - 5.554
-     - 4.277
-     - 5.2e7
    * - ``cfg_rst_n`` port release
      - outside, ``cfg_clk``
      - 12.5e6, one release per reset of at least 4 ``cfg_clk`` cycles
      - 2
-     - 18.706
-     - 4.092
-     - 8.3e56
    * - ``fb_rst_n`` port release
      - outside, ``fb_clk``
      - 12.5e6, one release per reset of at least 4 ``fb_clk`` cycles
      - 2
-     - 18.685
-     - 4.092
-     - 7.0e56
 
-Two stages are therefore enough for every crossing. The weakest is the write
-pointer into ``core_clk`` at 1.2e7 years, with 1.1 ns of resolution time to
-spare. All 26 crossing instances of the chip together, the lane crossings
-counted once for each partition instance, come to about 1.9e6 years.
+Every crossing meets 1,000 years with two stages. doc/mtbf.rst gives the
+weakest instance, the resolution time that it has beside the one that it
+needs, and the MTBF of all 26 crossing instances of the chip together.
 
 Caveats
 -------
@@ -275,8 +212,8 @@ minutes, four ngspice jobs at a time) into ``build/mtbf/constants.json``.
 synchronizer bit of the routed chip into ``build/mtbf/resolution_slow.csv``
 and fails on a synchronizer that no crossing of ``scripts/mtbf/crossings.csv``
 names, or a crossing whose synchronizer or path it cannot find.
-``python3 scripts/mtbf/table.py build/mtbf/constants.json
-build/mtbf/resolution_slow.csv`` then prints the table above. It exits
+``scripts/mtbf/table.py`` then prints the table and writes it to
+doc/mtbf.rst with the digests of the netlists and parasitics. It exits
 non-zero if any crossing instance is under 1,000 years, if a crossing lacks a
 measured path in any instance of its level, or if the constants cannot be
 read. ``make check-mtbf`` runs all three.
