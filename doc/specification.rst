@@ -29,24 +29,27 @@ Sizes
      - SRAMs
    * - ``xpic_beam``, each of four
      - 24,000
-     - 29,335
+     - 30,076
      - tap store 256x64, pilot windows 2 x 256x32
    * - ``xpic_top``, own logic
      - 20,000
-     - 29,574
+     - 29,398
      - weight store 256x64, dwell schedule 256x32
    * - all levels
      - about 116,000
-     - 146,914
+     - 149,702
      - 14
 
-The estimate counts the logic from synthesis. It is compared with sign-off's
-``all_levels_cells``, the synthesized cells of every level without buffers and
-inverters, each partition counted four times (116,913 for release 1.0). The
-placed count adds scan buffers, the clock, reset and scan enable trees, timing
-and hold repair and antenna cells, and is the planned size of the block as
-placed, fill left out (release 1.1, runs/recovery_1.rst). runs/cells_1.rst
-breaks the difference down by class and cause.
+The estimate counts the logic from synthesis and is each level's planned size.
+Sign-off's size check allows 1.5 times it in synthesized cells, buffers and
+ties aside: 36,000 for the partition and 30,000 for the top's own logic. The
+estimate is also compared with sign-off's ``all_levels_cells``, the synthesized
+cells of every level without buffers and inverters, each partition counted four
+times (116,913 for release 1.0). The placed count adds scan buffers, the clock,
+reset and scan enable trees, timing and hold repair, antenna cells and the
+spare cells, fill left out, and is what the target of placed cells counts
+(release 2.0's routed databases, runs/respin_2_0.rst). runs/cells_1.rst breaks
+the difference down by class and cause.
 
 ``TAPS`` (N in the formulas below) is the number of taps per FIR element. Its
 range is 2 to 5, and the design is built with ``TAPS`` = 3. The value was set
