@@ -233,7 +233,8 @@ project's checks on the same layouts; the release run repeats them
      - 2.663 ns, 0.453 ns
      - 2.679 ns, 0.410 ns
    * - synchronizer MTBF, all crossings together
-     - 1.9e6 years
+     - 1.9e6 years (the closure run's figure, which the synchronizer notes
+       held; release 1.3's databases were not measured)
      - 1.6e6 years
    * - static IR drop, VDD: partition, top
      - 0.032%, 0.116%

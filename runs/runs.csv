@@ -92,3 +92,6 @@ respin_2_0 signoff top,xpic_top,signoff,0.288,0,0.140,,0,462237,bcefaf4,SIGNOFF 
 release_2_0 first run,both,make signoff alone from a clean checkout,0.288,,0.140,,0,,41cada9,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record) in 2628 s; check-handoff failed on the spare cells' open outputs (read-back rule); 9 of 10 project checks pass
 release_2_0,both,make signoff alone from a clean checkout,0.288,,0.140,,0,,e89329c,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record) in 2442 s; 10 project checks pass; final DEF and netlist digests equal to the first run's and the recorded build's; bench 21.5 / 25.1 s
 ci_time_5,both,CI rehearsal alone from a fresh clone,,,,,,,e89329c,green in 708 s (limit 1800 s)
+limits_2_0 rebuild,both,make check-mtbf then check-gray from an empty build folder,,,,,,,c5f6300,final DEF and netlist digests equal to the release record; MTBF weakest 1.1e7 years and all 26 crossings 1.6e6 years; Gray worst at slow 2.679 / 0.410 ns; 429 s with the build
+limits_2_0 size,both,signoff --only lock size at the planned sizes 24000 / 20000,,,,,,,3cf0619,PASS: xpic_beam 24186 logic cells (bar 36000); xpic_top 20337 (bar 30000)
+limits_2_0 signoff,both,make signoff on the built release 2.0 databases,0.288,,0.140,,0,,3cf0619,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record 17 of 17) at the planned sizes 24000 / 20000 in 2132 s; 10 project checks pass; bench 21.3 / 23.1 s
