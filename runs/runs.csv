@@ -95,3 +95,4 @@ ci_time_5,both,CI rehearsal alone from a fresh clone,,,,,,,e89329c,green in 708 
 limits_2_0 rebuild,both,make check-mtbf then check-gray from an empty build folder,,,,,,,c5f6300,final DEF and netlist digests equal to the release record; MTBF weakest 1.1e7 years and all 26 crossings 1.6e6 years; Gray worst at slow 2.679 / 0.410 ns; 429 s with the build
 limits_2_0 size,both,signoff --only lock size at the planned sizes 24000 / 20000,,,,,,,3cf0619,PASS: xpic_beam 24186 logic cells (bar 36000); xpic_top 20337 (bar 30000)
 limits_2_0 signoff,both,make signoff on the built release 2.0 databases,0.288,,0.140,,0,,3cf0619,SIGNOFF PASS xpic_beam (31) and xpic_top (33; faults 13 of 13; record 17 of 17) at the planned sizes 24000 / 20000 in 2132 s; 10 project checks pass; bench 21.3 / 23.1 s
+ci_time_6,both,CI rehearsal alone from a fresh clone,,,,,,,5766b0e,green in 650 s (limit 1800 s); the flow's check-mtbf and check-gray left doc/mtbf.rst and doc/gray_buses.rst as committed
